@@ -1,0 +1,106 @@
+=============
+Design review
+=============
+
+The architecture was reviewed twice against the requirements alone, each time by reviewers who had no part in it. Each finding below was worked as a concrete case, checked, and either fixed in the specification or answered. The last column names the test or run that covers it. Bench runs are listed in the testbench's README, run records in runs/.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - libjpeg's default colour script codes its interleaved DC scan with DC table 0 for Y and table 1 for Cb and Cr. A lane with one table decodes the first chroma block with the luma table and loses its place.
+     - serious
+     - The lane stores one AC table or up to three DC tables, selected by the tile's component. The header unit records the DHT in force for every table that a scan selects.
+     - bench cases default_420 and default_444
+   * - R2
+     - In 4:2:0 lane 0 takes the first Cb tile while later lanes still hold Y tiles. A lane gated by the current row would freeze its tile register and lose a tile. An image narrower than the chain always mixes rows.
+     - serious
+     - Tiles carry component, position and padding flag. A lane decodes by the tag of the tile it holds. Tile registers and hand-offs are never gated by row.
+     - bench cases default_420 (Y-only and chroma-only AC lanes across row boundaries) and narrow48
+   * - R3
+     - AC refinement with Ss 1 and Se 63: a block that opens an EOB run with all 63 coefficients in history needs 16 code bits, 14 run bits and 63 correction bits in one step. An 80-bit window is short.
+     - serious
+     - The bit window holds at least 93 bits.
+     - bench case refine93, from the model's own encoder
+   * - R4
+     - Toggle crossings: a core reset during a second command returns the end toggle to 0 and ctl raises a false interrupt. A ctl reset returns the start toggle to 0 and core sees a start. A START written during a core reset is accepted by logic in reset.
+     - serious
+     - A reset of either domain alone creates no event. The other side's reference copy follows the toggle during the reset, and a START during a core reset completes with SLVERR.
+     - bench reset runs, each reset alone in mid-traffic with an access and a START in the first cycle after it
+   * - R5
+     - ctl reset alone while the slave holds BVALID with BREADY low: BVALID drops before its handshake, which AXI forbids.
+     - serious
+     - ctl_rst_n also resets the AXI4-Lite segment. The integration notes say so, and the bench's manager is reset with it.
+     - bench ctl reset run with an outstanding write response and read
+   * - R6
+     - 4:2:0 Cr row: a DC restart with 40 cycles of read latency, 12 cycles of symbols and two AC bursts granted first needs about 70 cycles, so a step passes 64.
+     - serious
+     - The DC lane starts its restart fetch once it has finished the last tile of the previous row, about 100 cycles ahead, and restart requests are granted first.
+     - workload run, FIGURE block_cycles at most 64 with restarts at every component row
+   * - R7
+     - The two-cycle loop leaves about 13.5 ns of logic at the slow corner. A first-scan symbol takes about 50 levels, and counting history after the lookup adds about 10.
+     - serious
+     - Position and count of history coefficients for every run value and for end of band are computed in parallel with the lookup and selected by the run. No extra cycle is allowed.
+     - placed timing of the lane loop at the slow corner, runs/
+   * - R8
+     - Flops without reset take a tie cell each, two tile registers were not counted, and the 8-lane outline reached about 7.1 mm2.
+     - serious
+     - Every flop takes its domain's reset. Both tile registers are counted. Cell area at the floorplan is held to 2.75 mm2, with a 7-lane shelf plan in reserve.
+     - synthesis area and floorplan utilization, runs/
+   * - R9
+     - Hold at the SRAM data pins at the slow corner needs about 1.06 ns. A macro clock only 0.8 ns early leaves no margin. The hold-buffer budget was overstated (2% of 2.60 mm2 is 52,000 um2).
+     - minor
+     - The macro clock branch is 0.9 to 1.0 ns early at the slow corner. The budget is corrected.
+     - hold reports at both corners and the hold-buffer area script
+   * - R10
+     - Sign-off fits this machine up to about 150,000 synthesized cells at 130 nm. The faster mapping gave 1.3 times the cells in earlier work, about 143,000 at 8 lanes.
+     - minor
+     - Synthesized cells are budgeted under 150,000.
+     - synthesis cell count, runs/
+   * - R11
+     - libjpeg's default colour script has 10 scans, so 8 lanes take two passes a row, up to about 128 cycles a block.
+     - serious as reported
+     - No change. The 64-cycle target holds only for images with no more scans than lanes, and more scans cost extra passes. The integration notes give an 8-scan script for assets that need full speed.
+     - bench cases default_420 and default_444 decode correctly, their cycles are recorded and not held to 64
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - A progressive AC table may hold 176 values (EOB0 to EOB14 beside the 160 run and size values and ZRL). A store of 162 loses the values of the longest codes, and a fixed, complete table then decodes wrongly from the first such code on.
+     - serious
+     - The AC store holds 176 values.
+     - bench case huff176, a complete table whose longest codes are used
+   * - S2
+     - A raw asynchronous reset clears the toggle and parameter flops that the other domain samples, inside its setup window. The core can latch a torn plane base or see the falling toggle as a START.
+     - serious
+     - The reset synchronizer asserts as well as releases on a clock edge. Its second stage warns the other domain one cycle ahead, and the other side's reference copies follow while the warning is asserted.
+     - bench reset runs, timing of the reset paths at both corners
+   * - S3
+     - After one START, a reset of core alone returns the core's reference copy to 0 while the ctl toggle stays 1, so the core replays the START when the reset ends.
+     - serious
+     - After its own reset each side loads its reference copies from the incoming toggles before it detects events. STATUS.CORE_RESET holds until then, and START is refused meanwhile.
+     - bench reset runs after an odd and after an even number of STARTs
+   * - S4
+     - A DQT slot redefined between the Y scans and the chroma scans: the header walk finishes before the first tile, so the second table overwrites the first and every Y block is dequantized with it.
+     - serious
+     - The DQT in force when a component first appears in an SOS is recorded and loaded into a slot of that component.
+     - bench case dqt_redef
