@@ -7,7 +7,7 @@ Cuesta-PJD decodes a progressive, Huffman-coded JPEG held in DRAM into three pla
 Accepted images
 ===============
 
-The block accepts a progressive Huffman JPEG (SOF2) with 8-bit samples and exactly three components, sampled 4:2:0 (Y 2x2, Cb and Cr 1x1) or 4:4:4 (all 1x1). Width is 1 to 1,024 pixels and height 1 to 2,048 lines. There are at most 16 scans. DRI with a zero interval is accepted and ignored. APPn and COM segments are skipped. Everything else is rejected with an error code (see Errors).
+The block accepts a progressive Huffman JPEG (SOF2) with 8-bit samples and exactly three components, sampled 4:2:0 (Y 2x2, Cb and Cr 1x1) or 4:4:4 (all 1x1). Width is 1 to 1,024 pixels and height 1 to 2,048 lines. There are at most 16 scans. DRI with a zero interval is accepted and ignored. APPn, COM and other marker segments that carry no image data (DNL, DHP, EXP, JPGn), fill bytes before a marker and stray markers outside a scan are skipped. Everything else that the accepted format excludes is rejected with an error code (see Errors).
 
 The DHT definition in force at an SOS applies to that scan. A DC table holds up to 16 values and an AC table up to 176 values, because a progressive AC table can hold the 160 run and size values, EOB0 to EOB14 and ZRL. The DQT definition in force when a component first appears in an SOS applies to that component for the whole image, so a table slot that is redefined later does not change it.
 
@@ -61,7 +61,7 @@ Coefficient decoding
 
 Decoding follows ITU-T T.81, Annex G, as libjpeg implements it. A symbol and its extra bits take exactly two cycles in a lane (the bit-pointer loop), and a DC refinement bit takes one. An AC refinement symbol takes, in the same two cycles, its sign bit and one correction bit for every coefficient with nonzero history that it passes, and the end-of-band correction bits of an EOB run's first block. The bit window therefore holds at least 93 bits (a 16-bit code, 14 EOB-run bits and 63 correction bits). The position and the count of history coefficients for each run value 0 to 15 and for the end of band are computed from the history mask in parallel with the code lookup, and selected by the decoded run. A lane that decodes 32 symbols in a tile takes exactly 64 cycles from one step to the next, because the hand-off overlaps the last symbol.
 
-Values are held modulo 2^12: coefficients, and DC predictors as 12-bit two's complement. An EOB run counts up to 32,767. A code that matches no table entry within 16 bits is error HUFF. Past a marker inside entropy-coded data the bit reader supplies zero bits.
+Values are held modulo 2^12: coefficients, and DC predictors as 12-bit two's complement. An EOB run counts up to 32,767, and the part of a run that reaches past the scan's last block is dropped. A code that matches no table entry within 16 bits is error HUFF. Past a marker inside entropy-coded data the bit reader supplies zero bits.
 
 Interleaved DC scans
 --------------------
@@ -76,9 +76,9 @@ A checkpoint holds a lane's position in its scan at the start of one block row o
 =======  =============  ===========================================
 bits     field          meaning
 =======  =============  ===========================================
-63:42    byte_ofs       offset from SRC_ADDR of the byte that holds the next unread bit
-41:39    bit_ofs        bits of that byte already consumed, from its MSB
-38       skip_zero      the byte before is 0xFF, so a 0x00 stuffing byte follows it and is skipped
+63:42    byte_ofs       offset from SRC_ADDR of the byte that holds the next unread bit, or of a stuffing byte when skip_zero is set
+41:39    bit_ofs        bits of that byte already consumed, from its MSB (0 when skip_zero is set)
+38       skip_zero      byte_ofs points at the 0x00 that follows a 0xFF data byte, and the restart skips it
 37:36    (zero)
 35:0     state          DC scan: predictors of components 0, 1, 2 (12 bits each, component 0 in 11:0); AC scan: EOB run in 14:0
 =======  =============  ===========================================
@@ -107,7 +107,7 @@ F[v][u] is the dequantized block in natural order (v is the row). Pass 1 works o
 
 ``s[y][x] = (sum over u of K[x][u] * t[y][u] + 16384) >> 15``
 
-The sample is ``clamp(s[y][x] + 128, 0, 255)``. t fits 16 bits, since the largest sum of |K| over a row is 21,641 and |F| is at most 2,048. The accuracy test of the reference model compares this IDCT with a double-precision one.
+The sample is ``clamp(s[y][x] + 128, 0, 255)``. t fits 16 bits, since the largest sum of |K| over a row is 21,641 and |F| is at most 2,048. Against a double-precision IDCT on the IEEE 1180 test blocks the peak error is 1, the mean error at most 0.0004 and the mean square error 0.034 to 0.040 overall. The last figure is above IEEE 1180's 0.02, because pass 1 keeps only two fraction bits (as libjpeg's integer transform does). No requirement asks for IEEE 1180 compliance, and the figure is recorded as a known weakness.
 
 The write master issues one AW and eight W beats a block, never more than four blocks ahead of their write responses.
 
@@ -138,6 +138,8 @@ code  name      cause
 12    WINDOW    COUNT zero, or FIRST+COUNT above mcu_rows
 13    SIZE      SRC_LEN zero or above 4 MiB, or more checkpoint rows than a slot holds
 ====  ========  ================================================================
+
+Some cases fall under these codes as follows. A DQT with Tq above 3 or Pq above 1 is FRAME, and 16-bit DQT entries are accepted. A DHT with Tc above 1 or Th above 3, over-subscribed code lengths or a DC value above 15 is HUFF, and a table that runs past its segment is TRUNC. An SOS that repeats a component, lists components out of frame order or comes before the SOF is SCAN. EOI without an SOF is FRAME. Al is not checked against Ah. For a DECODE alone, NOINDEX is checked before WINDOW.
 
 Units
 =====
