@@ -71,6 +71,7 @@ $(SYNTH_DIR)/check_cells.txt: $(SYNTH_NETLIST) $(APPROVED) scripts/check_cells.p
 	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $< | tee $@
 
 # floorplan
+include flow/flow.mk
 
 # placement
 

@@ -1,0 +1,43 @@
+PNR_DIR := $(BUILD)/pnr
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_SDC := constraints/pjd_func.sdc
+PNR_INPUTS := flow/settings.tcl $(PNR_SDC) $(LIB_VIEWS)
+pnr_env = PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) LIB_DIR=$(LIB_DIR) TECH_LEF=$(TECH_LEF) \
+	SDC_FILE=$(PNR_SDC) PDK_ROOT=$(PDK_ROOT)
+pnr_stage = $(pnr_env) $(router_run) -log $(PNR_DIR)/$(1).log flow/$(2).tcl
+
+.PHONY: floorplan place check-floorplan check-floorplan-fault
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/4_place.odb
+
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_NETLIST) $(PNR_INPUTS) flow/floorplan.tcl flow/pins.tcl
+	mkdir -p $(PNR_DIR)
+	$(call pnr_stage,1_floorplan,floorplan)
+
+$(PNR_DIR)/2_scan.odb: $(PNR_DIR)/1_floorplan.odb flow/scan_insert.tcl
+	$(call pnr_stage,2_scan,scan_insert)
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan.odb flow/pdn.tcl
+	$(call pnr_stage,3_pdn,pdn)
+
+$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: $(PNR_DIR)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
+	$(call pnr_stage,4_place,place)
+
+# floorplan and scan targets of the placed design
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --floorplan $(PNR_DIR)/1_floorplan.def
+
+check-floorplan: $(PNR_DIR)/4_place.def $(PNR_DIR)/1_floorplan.def
+	$(check_floorplan) $(PNR_DIR)/4_place.def
+
+# a copy with one macro turned by 90 degrees must fail
+check-floorplan-fault: $(PNR_DIR)/4_place.def $(PNR_DIR)/1_floorplan.def
+	sed -E '0,/(RM_IHPSG13_1P_512x64_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) (N|FS) /s//\1 W /' \
+	    $(PNR_DIR)/4_place.def > $(PNR_DIR)/fault_turned_macro.def
+	if $(check_floorplan) $(PNR_DIR)/fault_turned_macro.def > $(PNR_DIR)/fault_turned_macro.txt; then \
+	    cat $(PNR_DIR)/fault_turned_macro.txt; echo "error: the check passed a turned macro"; exit 1; \
+	fi
+	cat $(PNR_DIR)/fault_turned_macro.txt
+	grep -q "orientation" $(PNR_DIR)/fault_turned_macro.txt
+	echo "expected failure seen"
