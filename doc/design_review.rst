@@ -67,9 +67,9 @@ First review
      - Synthesized cells are budgeted under 150,000.
      - synthesis cell count, runs/
    * - R11
-     - libjpeg's default colour script has 10 scans, so 8 lanes take two passes a row, up to about 128 cycles a block.
+     - libjpeg's default colour script has 10 scans, so 8 lanes take two passes a row, up to about 128 cycles a block (three passes with the four lanes that trial synthesis left).
      - serious as reported
-     - No change. The 64-cycle target holds only for images with no more scans than lanes, and more scans cost extra passes. The integration notes give an 8-scan script for assets that need full speed.
+     - No change. The 64-cycle target holds only for images with no more scans than lanes, and more scans cost extra passes. The integration notes give a four-scan script for assets that need full speed.
      - bench cases default_420 and default_444 decode correctly, their cycles are recorded and not held to 64
 
 Second review

@@ -36,19 +36,15 @@ The file may start at any 8-byte aligned address. Each plane base must be 64-byt
 Assets for full speed
 =====================
 
-One block is retired every 64 cycles only for images with at most eight scans (with eight lanes) and no more than 32 coded symbols per block in any scan. libjpeg's default colour script has ten scans and takes two passes a row. The following script gives the same final coefficients in eight scans:
+One block is retired every 64 cycles only for images with no more scans than lanes (four) and no more than 32 coded symbols per block in any scan. libjpeg's default colour script has ten scans and takes three passes a row. The following script gives the same final coefficients in four scans, using spectral selection without successive approximation:
 
 ====  ==========  =====  =====  =====  ==
 scan  components  Ss     Se     Ah     Al
 ====  ==========  =====  =====  =====  ==
-1     Y, Cb, Cr   0      0      0      1
-2     Y           1      5      0      2
+1     Y, Cb, Cr   0      0      0      0
+2     Y           1      63     0      0
 3     Cb          1      63     0      0
 4     Cr          1      63     0      0
-5     Y           6      63     0      2
-6     Y           1      63     2      1
-7     Y, Cb, Cr   0      0      1      0
-8     Y           1      63     1      0
 ====  ==========  =====  =====  =====  ==
 
-With libjpeg it can be given to cjpeg as a scan script file (``-scans``).
+With libjpeg it can be given to cjpeg as a scan script file (``-scans``). A dense block can code more than 32 symbols in one AC scan, so assets with fine detail at high quality may retire some blocks in more than 64 cycles.

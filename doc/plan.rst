@@ -45,7 +45,7 @@ The engine works one component row at a time. In 4:2:0, MCU row r is processed a
 Lanes and passes
 ----------------
 
-The ``N_LANES`` parse lanes (8) form a chain. With S scans a component row takes P = ceil(S/N_LANES) passes. In pass p, lane k holds scan ``p * N_LANES + k``, or no scan when that index is S or more. A tile enters lane 0 as zeros in pass 0 and from the row buffer in later passes, and moves one lane down the chain at every step. All lanes move their tiles on the same clock edge (the step), once every lane has finished the tile it holds, the chain's entry has a tile ready and the sink can take the tile that leaves lane N-1. A tile leaves the chain into the back end after the last pass, and into the row buffer after any other pass.
+The ``N_LANES`` parse lanes (4, see Size) form a chain. With S scans a component row takes P = ceil(S/N_LANES) passes. In pass p, lane k holds scan ``p * N_LANES + k``, or no scan when that index is S or more. A tile enters lane 0 as zeros in pass 0 and from the row buffer in later passes, and moves one lane down the chain at every step. All lanes move their tiles on the same clock edge (the step), once every lane has finished the tile it holds, the chain's entry has a tile ready and the sink can take the tile that leaves lane N-1. A tile leaves the chain into the back end after the last pass, and into the row buffer after any other pass.
 
 With one pass, lanes keep their scans for the whole command, and the chain holds tiles of two component rows near a row boundary (always, in an image narrower than the chain). With more passes, the chain is drained at the end of each pass of each component row, and the lanes are loaded with the next group of scans before the next pass starts.
 
@@ -110,6 +110,11 @@ F[v][u] is the dequantized block in natural order (v is the row). Pass 1 works o
 The sample is ``clamp(s[y][x] + 128, 0, 255)``. t fits 16 bits, since the largest sum of |K| over a row is 21,641 and |F| is at most 2,048. Against a double-precision IDCT on the IEEE 1180 test blocks the peak error is 1, the mean error at most 0.0004 and the mean square error 0.034 to 0.040 overall. The last figure is above IEEE 1180's 0.02, because pass 1 keeps only two fraction bits (as libjpeg's integer transform does). No requirement asks for IEEE 1180 compliance, and the figure is recorded as a known weakness.
 
 The write master issues one AW and eight W beats a block, never more than four blocks ahead of their write responses.
+
+Size
+----
+
+The lane came out of its first synthesis at about 37,800 cells and 4,540 flops, against the 11,500 cells and 3,000 flops first estimated, because the two-cycle refinement step (all sixteen run targets in parallel, up to 63 corrections in one cycle, a 93-bit window) and the 176-value table store in flops cost more than expected. The whole block came to 341,561 cells at eight lanes and 194,992 at four (trial synthesis, runs/). With four lanes the floorplan outline at 66% is 6.96 mm2, inside the 7 mm2 limit, and five lanes would pass it. ``N_LANES`` is therefore 4, the low end of its range, and the planned size is about 195,000 synthesized cells. Four lanes still allow the 64-cycle throughput for a colour image, whose smallest progressive script has four scans (one interleaved DC scan and one AC scan a component).
 
 Throughput
 ----------

@@ -9,6 +9,10 @@ read_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# synthesis buffers
+# placement rebuffers from real wires, so the outline is sized on the logic alone
+remove_buffers
+
 # macros
 set checkpoints {}
 set rowbufs {}

@@ -41,15 +41,28 @@ set die_area_limit_um2 7.0e6
 # macro shelves
 set checkpoint_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set checkpoint_pattern {lane[^0-9]*([0-9]+).*ckpt}
-set checkpoint_count 8
+set lanes [setting N_LANES 4]
+set checkpoint_count $lanes
 set rowbuf_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set rowbuf_pattern {rowbuf[^0-9]*([0-9]+)}
 set rowbuf_count 4
 set qtab_master RM_IHPSG13_1P_64x64_c2_bm_bist
 # slots from the south edge up, pin edges turned toward the channels
-set shelf_orient {MX R0 MX R0 MX R0}
-set west_shelf {CK3 CK2 CK1 CK0 RB1 RB0}
-set east_shelf {CK4 CK5 CK6 CK7 RB2 RB3}
+# the west shelf holds the first half of the chain, top down, and the east shelf the second half, bottom up
+set west_shelf {}
+set east_shelf {}
+for {set k [expr {$lanes / 2 - 1}]} {$k >= 0} {incr k -1} {
+    lappend west_shelf CK$k
+}
+for {set k [expr {$lanes / 2}]} {$k < $lanes} {incr k} {
+    lappend east_shelf CK$k
+}
+lappend west_shelf RB1 RB0
+lappend east_shelf RB2 RB3
+set shelf_orient {}
+foreach slot $west_shelf {
+    lappend shelf_orient [expr {[llength $shelf_orient] % 2 ? "R0" : "MX"}]
+}
 set channel_height 90.0
 set macro_halo 10.0
 set channel_mouth_length 100.0

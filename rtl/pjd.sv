@@ -1,5 +1,5 @@
 module pjd #(
-  parameter int N_LANES = 8
+  parameter int N_LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -114,9 +114,9 @@ module pjd_header
   logic [3:0]   reserved_q;
 
   // beat buffer
-  logic [7:0][63:0] beat_q;
-  logic [2:0]   wr_ptr_q;
-  logic [2:0]   rd_ptr_q;
+  logic [3:0][63:0] beat_q;
+  logic [1:0]   wr_ptr_q;
+  logic [1:0]   rd_ptr_q;
   logic [3:0]   count_q;
 
   // byte stream
@@ -744,7 +744,7 @@ module pjd_header
   assign room = ~fetch_addr_q[1:0];
   assign fetch_len = (fetch_left_q <= 20'(room)) ? 3'(fetch_left_q - 20'd1) : {1'b0, room};
   assign fetch_need = 5'(reserved_q) + 5'(fetch_len);
-  assign fetch_ask = fetching && !rd_req_q && (fetch_left_q != 20'd0) && (fetch_need < 5'd8);
+  assign fetch_ask = fetching && !rd_req_q && (fetch_left_q != 20'd0) && (fetch_need < 5'd4);
   assign granted = rd_gnt;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -795,8 +795,8 @@ module pjd_header
         rd_ptr_q <= '0;
         count_q <= '0;
       end else begin
-        wr_ptr_q <= wr_ptr_q + 3'(beat_in);
-        rd_ptr_q <= rd_ptr_q + 3'(pop);
+        wr_ptr_q <= wr_ptr_q + 2'(beat_in);
+        rd_ptr_q <= rd_ptr_q + 2'(pop);
         count_q <= count_q + 4'(beat_in) - 4'(pop);
       end
     end
