@@ -281,8 +281,9 @@ def check_keepouts(report, design, masters, settings):
     report.check(not inside, "keep-outs", f"{len(inside)} cells inside a macro halo" +
                  (": " + ", ".join(inside[:5]) if inside else ""))
     if float(settings["channel_mouth_density"]) > 0:
-        report.check(len(design["blockages"]) >= 6, "channel mouths",
-                     f"{len(design['blockages'])} placement blockages, 6 expected")
+        mouths = 2 * (len(settings["west_shelf"].split()) // 2)
+        report.check(len(design["blockages"]) >= mouths, "channel mouths",
+                     f"{len(design['blockages'])} placement blockages, {mouths} expected")
 
 
 def check_pins(report, design, settings, west_shelf_top):
