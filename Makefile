@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tb/tb.mk
 
 TOP := pjd
 BUILD := build
@@ -16,7 +17,11 @@ design_field = $(shell $(PYTHON) -c 'import functools, json; value = functools.r
 
 # kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the flow scripts' platform carries the technology LEF that sign-off reads, whose via rules
+# and TopMetal1 pitch differ from the kit's copy, so the layout is built on that one
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
@@ -72,6 +77,7 @@ $(SYNTH_DIR)/check_cells.txt: $(SYNTH_NETLIST) $(APPROVED) scripts/check_cells.p
 
 # floorplan
 include flow/flow.mk
+include ci.mk
 
 # placement
 

@@ -61,7 +61,18 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +latency=40",
+      "+test=sampling",
+      "+test=scans",
+      "+test=geometry",
+      "+test=wide",
+      "+test=window",
+      "+test=corrupt",
+      "+test=stalls",
+      "+test=axi_errors",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ctl_reset"
     ]
   },
   "spec": "doc/plan.rst",

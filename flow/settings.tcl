@@ -13,7 +13,7 @@ set sdc_file [setting SDC_FILE constraints/pjd_func.sdc]
 # views
 set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
 set lib_dir [setting LIB_DIR build/lib]
-set tech_lef [setting TECH_LEF $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+set tech_lef [setting TECH_LEF [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
 set cell_lef $lib_dir/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]

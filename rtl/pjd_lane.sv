@@ -100,9 +100,8 @@ module pjd_lane
   logic [8:0]  seek_row_q;
   ckpt_t       seek_word_q;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     SAVE_IDLE,
-    SAVE_WAIT,
     SAVE_WRITE
   } save_t;
 
@@ -130,7 +129,6 @@ module pjd_lane
   logic [OFS_W-1:0]  pos_ofs;
   logic [2:0]        pos_bit;
   logic              pos_skip;
-  logic              pos_settled;
   logic              fault;
 
   logic              huff_start;
@@ -251,10 +249,11 @@ module pjd_lane
   logic go;
   logic seek_start;
 
-  assign go = next_busy && dec_free && !halted_q && !huff_busy && seek_q == SEEK_IDLE
-           && save_q == SAVE_IDLE && !save_now && !restart_now;
+  // a checkpoint is written in the cycle after its block ends, before the next block moves the
+  // stream. decoding carries on meanwhile, and only a seek waits, since it reads the same SRAM
+  assign go = next_busy && dec_free && !halted_q && !huff_busy && seek_q == SEEK_IDLE && !restart_now;
   assign dec_start = go && !need_seek;
-  assign seek_start = (go && need_seek) || restart_now;
+  assign seek_start = (go && need_seek && save_q == SAVE_IDLE && !save_now) || restart_now;
   assign dec_slot = mixed ? mid_c : next_tag.comp;
   assign dec_keep = !mixed || (mid_m == target_m && mid_c == next_tag.comp && mid_sub == target_sub);
 
@@ -372,7 +371,12 @@ module pjd_lane
       // stream seek, from the scan start or a checkpoint
       unique case (seek_q)
         SEEK_IDLE: begin
-          if (seek_start) begin
+          if (huff_done && !huff_bad && index_mode && slot_q == 2'd0 && !busy_q && !step) begin
+            seek_row_q <= '0;
+            seek_word_q <= '0;
+            seek_word_q.byte_ofs <= data_ofs_q;
+            seek_q <= SEEK_GO;
+          end else if (seek_start) begin
             seek_row_q <= restart_now ? row_q : next_row;
             urgent_q <= restart_now;
             if ((restart_now ? row_q : next_row) == 9'd0) begin
@@ -403,22 +407,13 @@ module pjd_lane
         default: seek_q <= SEEK_IDLE;
       endcase
 
-      // checkpoint save once the position has settled
-      unique case (save_q)
-        SAVE_IDLE: begin
-          if (save_now) begin
-            save_row_q <= row_now + 9'd1;
-            save_q <= SAVE_WAIT;
-          end
-        end
-        SAVE_WAIT: begin
-          if (!dec_busy && pos_settled) begin
-            save_q <= SAVE_WRITE;
-          end
-        end
-        SAVE_WRITE: save_q <= SAVE_IDLE;
-        default: save_q <= SAVE_IDLE;
-      endcase
+      // checkpoint save
+      if (save_now) begin
+        save_row_q <= row_now + 9'd1;
+        save_q <= SAVE_WRITE;
+      end else begin
+        save_q <= SAVE_IDLE;
+      end
 
       if (huff_seek) begin
         streaming_q <= 1'b1;
@@ -574,7 +569,6 @@ module pjd_lane
     .pos_ofs     (pos_ofs),
     .pos_bit     (pos_bit),
     .pos_skip    (pos_skip),
-    .pos_settled (pos_settled),
     .fault       (fault)
   );
 

@@ -22,7 +22,6 @@ module pjd_lane_bits (
   output logic [21:0]  pos_ofs,
   output logic [2:0]   pos_bit,
   output logic         pos_skip,
-  output logic         pos_settled,
   output logic         fault
 );
 
@@ -151,7 +150,7 @@ module pjd_lane_bits (
   end
 
   // head_q is the byte of the next unread bit, counted past stuffing; the bytes crossed by a
-  // step are added a cycle later, so a position is read once pos_settled is high
+  // step are added a cycle later and sit in adv_q meanwhile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_q <= '0;
@@ -230,9 +229,8 @@ module pjd_lane_bits (
   assign aligned = skip_q == 3'd0;
 
   // right after a stuffed 0xFF the position names its 0x00, with skip_zero set
-  assign pos_settled = adv_q == 5'd0;
   assign pos_skip = bit_q == 3'd0 && last_q;
   assign pos_bit = bit_q;
-  assign pos_ofs = head_q - 22'(pos_skip);
+  assign pos_ofs = head_q + 22'(adv_q) - 22'(pos_skip);
 
 endmodule

@@ -1,0 +1,150 @@
+CHECKS_DIR := $(BUILD)/checks
+EQ_DIR := $(BUILD)/eq
+FAULT_DIR := $(CHECKS_DIR)/faults
+check_env = SIMULATOR="$(sim_run)" PDK_ROOT=$(PDK_ROOT)
+
+# latest layout
+# stages in flow order; where the flow writes no netlist for a stage, one is written here from its DEF
+LAYOUT_STAGES := 1_floorplan 4_place 6_route final 8_eco
+LAYOUT_DEF ?= $(lastword $(wildcard $(LAYOUT_STAGES:%=$(PNR_DIR)/%.def)))
+LAYOUT_NETLIST ?= $(if $(LAYOUT_DEF),$(or $(wildcard $(LAYOUT_DEF:.def=.v)),$(CHECKS_DIR)/$(notdir $(LAYOUT_DEF:.def=.v))))
+PLACED_DEF := $(PNR_DIR)/4_place.def
+# the placement log holds the stitching report, one line a chain
+SCAN_REPORT ?= $(PNR_DIR)/4_place.log
+
+$(CHECKS_DIR)/%.v: $(PNR_DIR)/%.def scripts/layout_netlist.tcl $(SC_LEF)
+	mkdir -p $(@D)
+	DEF_FILE=$< NETLIST_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	    $(router_run) -log $(@:.v=.log) scripts/layout_netlist.tcl
+
+no_layout = test -n "$(LAYOUT_DEF)" || { echo "error: no layout DEF in $(PNR_DIR)"; exit 1; }
+
+# x check
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+# a flop that holds its own value while the bench is idle, so an open reset leaves it x
+XCHECK_FAULT_REGISTER ?= u_regs.bvalid_q
+
+.PHONY: xcheck xcheck-rtl xcheck-fault
+xcheck: $(XCHECK_NETLIST)
+	$(check_env) scripts/xcheck --out $(CHECKS_DIR)/xcheck $(XCHECK_NETLIST)
+
+xcheck-rtl:
+	$(check_env) scripts/xcheck --out $(CHECKS_DIR)/xcheck_rtl
+
+xcheck-fault: $(XCHECK_NETLIST)
+	mkdir -p $(FAULT_DIR)
+	$(PYTHON) tests/xcheck/cut_reset.py --register '$(XCHECK_FAULT_REGISTER)' $< $(FAULT_DIR)/open_reset.v
+	if $(check_env) scripts/xcheck --out $(FAULT_DIR)/xcheck $(FAULT_DIR)/open_reset.v > $(FAULT_DIR)/xcheck.txt; then \
+	    cat $(FAULT_DIR)/xcheck.txt; echo "error: the x check passed a flop with an open reset"; exit 1; \
+	fi
+	cat $(FAULT_DIR)/xcheck.txt
+	grep -Eq ' is [01]*[xXzZ]' $(FAULT_DIR)/xcheck.txt
+	@echo "expected failure seen"
+
+# scan shift
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(LAYOUT_NETLIST)
+	@$(no_layout)
+	$(check_env) scripts/scan_shift --out $(CHECKS_DIR)/scan_shift --report $(SCAN_REPORT) $(LAYOUT_NETLIST)
+
+scan-shift-fault: $(LAYOUT_NETLIST)
+	@$(no_layout)
+	mkdir -p $(FAULT_DIR)
+	$(PYTHON) tests/scan_shift/break_link.py $(LAYOUT_NETLIST) $(FAULT_DIR)/broken_link.v
+	if $(check_env) scripts/scan_shift --out $(FAULT_DIR)/scan_shift --report $(SCAN_REPORT) \
+	    $(FAULT_DIR)/broken_link.v > $(FAULT_DIR)/scan_shift.txt; then \
+	    cat $(FAULT_DIR)/scan_shift.txt; echo "error: the scan shift passed a broken chain"; exit 1; \
+	fi
+	cat $(FAULT_DIR)/scan_shift.txt
+	grep -Eq '^chain [0-9]+: cycle [0-9]+ gave' $(FAULT_DIR)/scan_shift.txt
+	@echo "expected failure seen"
+
+# equivalence with the rtl
+EQUIV_NETLIST ?= $(or $(LAYOUT_NETLIST),$(SYNTH_NETLIST))
+EQUIV_BUDGET ?= 3600
+# a gate in the register block, whose change a few bus cycles bring out; a gate deep in the
+# decoder can leave the proof without an answer instead
+EQUIV_FAULT_REGISTER ?= u_regs.
+equiv_check = $(PYTHON) tools/equiv.py --work $(EQ_DIR)/$(1) --budget $(EQUIV_BUDGET) \
+	--hints $(SYNTH_DIR)/stages --lib-dir $(LIB_DIR) --netlist $(2)
+
+.PHONY: equiv equiv-fault
+equiv: $(EQUIV_NETLIST) $(LIB_VIEWS)
+	$(call equiv_check,last,$<)
+
+equiv-fault: $(EQUIV_NETLIST) $(LIB_VIEWS)
+	mkdir -p $(FAULT_DIR)
+	$(PYTHON) tests/equiv/swap_gate.py --register '$(EQUIV_FAULT_REGISTER)' $< $(FAULT_DIR)/swapped_gate.v
+	if $(call equiv_check,fault,$(FAULT_DIR)/swapped_gate.v) > $(FAULT_DIR)/equiv.txt; then \
+	    cat $(FAULT_DIR)/equiv.txt; echo "error: equivalence passed a swapped gate"; exit 1; \
+	fi
+	cat $(FAULT_DIR)/equiv.txt
+	grep -q 'NOT-EQUIVALENT' $(FAULT_DIR)/equiv.txt
+	@echo "expected failure seen"
+
+# every own check on its bad input, one at a time
+.PHONY: checks-fault
+checks-fault:
+	$(MAKE) xcheck-fault
+	$(MAKE) scan-shift-fault
+	$(MAKE) equiv-fault
+
+.PHONY: check-cells-layout
+check-cells-layout:
+	@$(no_layout)
+	$(MAKE) check-cells CHECK_CELLS_INPUT=$(LAYOUT_DEF)
+
+# continuous integration
+# steps run one after another in fresh make calls, so that each sees the files of the one before
+# equiv-fault is left to checks-fault, since a refuted proof of the full netlist takes about 12 minutes
+# the stages after placement join once their rules are part of the build
+BACK_END_RULES = $(filter flow/flow_back.mk,$(MAKEFILE_LIST))
+CI_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route)
+CI_TIMES := $(BUILD)/ci/times.txt
+comma := ,
+define newline
+
+
+endef
+define ci_step
+	@echo "ci: $(1)"
+	@start=$$(date +%s); status=0; $(2) || status=$$?; \
+	    printf '%-36s %6d s  %s\n' "$(1)" $$(( $$(date +%s) - start )) \
+	        $$([ $$status -eq 0 ] && echo passed || echo FAILED) | tee -a $(CI_TIMES); \
+	    exit $$status
+endef
+
+.PHONY: ci
+ci:
+	@mkdir -p $(dir $(CI_TIMES)) && : > $(CI_TIMES)
+	$(call ci_step,sign-off front end,signoff run signoff/pjd.toml --only lock$(comma)design$(comma)bench)
+	$(call ci_step,model tests,$(PYTHON) -m pytest -q model)
+	$(call ci_step,cell-list check on bad inputs,$(MAKE) check-cells-fault)
+	$(foreach step,$(CI_FLOW),$(call ci_step,flow $(step),$(MAKE) $(step))$(newline))
+	$(call ci_step,sign-off early on the placed DEF,signoff run signoff/pjd.toml --early $(PLACED_DEF))
+	$(call ci_step,floorplan check,$(MAKE) check-floorplan)
+	$(call ci_step,cell-list check of the layout,$(MAKE) check-cells-layout)
+	$(call ci_step,x check,$(MAKE) xcheck)
+	$(call ci_step,scan shift,$(MAKE) scan-shift)
+	$(call ci_step,equivalence,$(MAKE) equiv)
+	$(call ci_step,own checks on bad inputs,$(MAKE) xcheck-fault && $(MAKE) scan-shift-fault)
+	@echo "ci: every step passed"
+	@cat $(CI_TIMES)
+
+# full sign-off
+# starts from a clean flow, and can run in the background: make signoff > build/signoff.log 2>&1 &
+# the own checks run even where sign-off fails, and the target fails if any of them did
+SIGNOFF_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route finish gds)
+SIGNOFF_CHECKS := check-floorplan check-cells-layout xcheck scan-shift equiv
+
+.PHONY: signoff
+signoff:
+	rm -rf $(LIB_DIR) $(PNR_DIR) $(CHECKS_DIR) $(EQ_DIR) $(SYNTH_DIR)/stages
+	rm -f $(SYNTH_DIR)/*.*
+	$(foreach step,$(SIGNOFF_FLOW),$(MAKE) $(step)$(newline))
+	status=0; \
+	signoff run signoff/pjd.toml < /dev/null || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check || { echo "error: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
