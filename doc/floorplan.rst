@@ -2,7 +2,7 @@
 Floorplan
 =========
 
-Cuesta-PJD is laid out as a 3:2 rectangle with its thirteen SRAMs along the west and east edges. The eight checkpoint SRAMs and the four row buffer SRAMs stand in two shelves of six, the quantization table SRAM sits on top of the east shelf, the parse lanes fill the U between the shelves, and the two hubs lie above the shelves. The floorplan script derives every size from the synthesized netlist and places every macro, pin and keep-out by query, relative to the outline, so the same script serves each new netlist.
+Cuesta-PJD is laid out as a 3:2 rectangle with its nine SRAMs along the west and east edges. The four checkpoint SRAMs and the four row buffer SRAMs stand in two shelves of four, the quantization table SRAM sits on top of the east shelf, the four parse lanes fill the U between the shelves, and the two hubs lie above the shelves. The floorplan script derives every size from the synthesized netlist and places every macro, pin and keep-out by query, relative to the outline, so the same script serves each new netlist.
 
 The flow runs in four stages, each reading the database of the one before from ``build/pnr`` and writing its own:
 
@@ -24,17 +24,19 @@ The core is sized so that the cells, the scan allowance and the macros fill 66% 
 
     (w + 7.68) / (h + 7.56) = 1.5,    w h = (cells + 15 flops + macros) / 0.66
 
-with h rounded up to whole rows and w to whole sites. The macros cover 1,851,718 um2 (12 times 784.48 by 191.34 um and once 784.48 by 64.36 um).
+with h rounded up to whole rows and w to whole sites. Synthesis buffers are removed before the outline is computed, since placement rebuffers from real wires. The macros cover 1,251,308 um2 (8 times 784.48 by 191.34 um and once 784.48 by 64.36 um). The first four-lane layout (run ``pl-n4``) gives:
 
 ====================================  ==============  ==============
-quantity                              planned         ceiling
+quantity                              pl-n4           ceiling
 ====================================  ==============  ==============
-cell area with scan flops             2.60 mm2        2.74 mm2
-core area at 66%                      6.75 mm2        6.96 mm2
-core (w by h, um)                     3,181 x 2,121   3,229 x 2,155
-die (w by h, um)                      3,189 x 2,128   3,237 x 2,162
-die area (limit 7.0 mm2)              6.79 mm2        7.00 mm2
-lane U width (core less two shelves)  1,612 um        1,660 um
+cell area, synthesis buffers removed  2.890 mm2
+scan allowance (26,695 flops)         0.400 mm2
+cell area with scan flops             3.290 mm2       3.342 mm2
+core area at 66%                      6.881 mm2       6.959 mm2
+core (w by h, um)                     3,210.7 x 2,143.3
+die (w by h, um)                      3,218.4 x 2,150.8
+die area (limit 7.0 mm2)              6.922 mm2       7.00 mm2
+lane U width (core less two shelves)  1,641 um
 ====================================  ==============  ==============
 
 The ceiling column is the largest cell area that keeps the die within 7.0 mm2. The floorplan script stops with an error when the die passes that limit, when the core is narrower than two shelves, or when the east shelf leaves less than two channel heights for the hubs.
@@ -42,20 +44,18 @@ The ceiling column is the largest cell area that keeps the die within 7.0 mm2. T
 Shelves and channels
 ====================
 
-Each shelf is stacked from the south edge of the core, in six slots. The macros' pins all lie on one long edge (the south edge in R0), so R0 faces south and MX faces north. No macro is rotated. A channel lies below every slot that faces south, and the two slots of a pair abut back to back, so each channel carries the pins of the two macros that face it and opens toward the lanes.
+Each shelf is stacked from the south edge of the core, in four slots. The macros' pins all lie on one long edge (the south edge in R0), so R0 faces south and MX faces north. No macro is rotated. A channel lies below every slot that faces south, and the two slots of a pair abut back to back, so each channel carries the pins of the two macros that face it and opens toward the lanes.
 
 ====  ===========  ====  ====  ==================================
 slot  orientation  west  east  south edge above the core's (um)
 ====  ===========  ====  ====  ==================================
-0     MX (north)   CK3   CK4   0
-1     R0 (south)   CK2   CK5   283.50, channel of 92.16 um below
-2     MX (north)   CK1   CK6   474.84
-3     R0 (south)   CK0   CK7   759.78, channel of 93.60 um below
-4     MX (north)   RB1   RB2   951.12
-5     R0 (south)   RB0   RB3   1,236.06, channel of 93.60 um below
+0     MX (north)   CK1   CK2   0
+1     R0 (south)   CK0   CK3   283.50, channel of 92.16 um below
+2     MX (north)   RB1   RB2   474.84
+3     R0 (south)   RB0   RB3   759.78, channel of 93.60 um below
 ====  ===========  ====  ====  ==================================
 
-CK k is the checkpoint SRAM of lane k and RB j the row buffer SRAM j. The row buffer is at the top, near lanes L0 and L7, and each lane's SRAM faces its own part of the U (L0 to L3 down the west column, L4 to L7 up the east column). The west shelf sits on the core's west edge, and the east shelf ends within one site of the core's east edge. The 64x64 table SRAM stands in MX on top of slot 5 of the east shelf, back to back with RB3, with its pins facing the north-east hub. The shelves are 1,427.40 um tall, 1,491.76 um with the table SRAM.
+CK k is the checkpoint SRAM of lane k and RB j the row buffer SRAM j. The row buffer is at the top, near lanes L0 and L3, and each lane's SRAM faces its own part of the U (L0 and L1 down the west column, L2 and L3 up the east column). The settings derive the shelf lists from the lane count. The west shelf sits on the core's west edge, and the east shelf ends within one site of the core's east edge. The 64x64 table SRAM stands in MX on top of slot 3 of the east shelf, back to back with RB3, with its pins facing the north-east hub. The shelves are 951.12 um tall, 1,015.48 um with the table SRAM, which leaves about 1,190 um above them for the hubs.
 
 A channel is at least 90 um, and the script rounds the slot above it up to whole rows. The height comes from what a channel must carry. Of the 348 signal pins of a 512x64 SRAM, 141 are live (64 data in, 64 data out, 9 address, 3 enables and the clock) and 207 are tied (bit mask, BIST and A_DLY). The wrappers register the live pins next to the macro, which puts about 140 flops per macro, 280 per channel, into the channel: about 17,800 um2 of scan flops against 56,600 um2 of rows between the two 10 um halos, or 31%. The 282 live signals leave the channel horizontally on Metal3 and Metal5, which have 171 tracks each over the 72 um between the halos, so the channel has 342 horizontal tracks for them and the tie and clock nets share what is left.
 
@@ -115,8 +115,8 @@ Checks
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on ``4_place.def``, with ``1_floorplan.def`` and ``flow/settings.tcl``. It holds the layout to the following and exits with 1 on any failure:
 
 - utilization at the floorplan within one point of 66%, a 3:2 die within 1%, and a die of 7.0 mm2 at most
-- every instance placed, 8 checkpoint, 4 row buffer and 1 table SRAM found by name, each in R0 or MX in its slot of the shelf pattern above
-- halos of 10 um or more on every macro, no row and no cell inside a halo, and the six channel mouth blockages
+- every instance placed, one checkpoint SRAM a lane, 4 row buffer and 1 table SRAM found by name, each in R0 or MX in its slot of the shelf pattern above
+- halos of 10 um or more on every macro, no row and no cell inside a halo, and one channel mouth blockage on each side of every channel
 - every pin on its edge and span, on Metal2 to Metal5 (supply pins on TopMetal1)
 - signal routing on Metal2 to Metal5 in the settings, no signal wire elsewhere and no supply wire on TopMetal2
 - no flop without scan, every clock gate a ``sg13g2_slgcp_1`` with its test enable on ``scan_en`` or ``test_mode``, every SCE on ``scan_en``, and a buffer tree behind the ``scan_en`` port

@@ -36,3 +36,30 @@ reason = "asynchronous reset inputs, sampled into the three-flop reset synchroni
 
 [decks]
 extra_rules = false
+
+# port budgets that the specification leaves to the implementation: scan ports outside shift,
+# and every port in shift, at 30% of the period of the port's clock
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["m_axi_*", "s_axil_*", "scan_in*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["m_axi_*", "s_axil_*", "irq", "scan_out*"]
+modes = ["shift"]
+output_pct = [0.0, 30.0]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "write strobes are ignored, every register is written whole (interface, Registers)"
