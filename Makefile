@@ -77,6 +77,7 @@ $(SYNTH_DIR)/check_cells.txt: $(SYNTH_NETLIST) $(APPROVED) scripts/check_cells.p
 
 # floorplan
 include flow/flow.mk
+include flow/flow_back.mk
 include ci.mk
 
 # placement

@@ -5,6 +5,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# tie cells
+# every tied SRAM pin gets a tie cell of its own beside it, so that tie nets stay inside the channels
+repair_tie_fanout -separation 1.0
+
 # first placement
 global_placement -skip_io -density $place_density
 

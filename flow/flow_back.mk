@@ -1,0 +1,130 @@
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OPENROAD ?= openroad
+LAYOUT_LEFS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+BACK_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/clock_trim.tcl
+
+PENDING_FILE ?= signoff/pending
+PENDING := $(wildcard $(PENDING_FILE))
+flow_gate = $(PYTHON) scripts/flow_gate.py --name $(TOP)
+PLACED_CHECKS := slack,unconstrained,macros,supply
+ROUTED_CHECKS := $(PLACED_CHECKS),wiring,drc,antenna
+# fill adds no wires, so the router's markers are judged at routing
+FINAL_CHECKS := $(PLACED_CHECKS),wiring,antenna
+
+.PHONY: cts route finish gds layout-image eco check-clocks check-hold-buffers \
+	check-hold-buffers-fault check-flow-gate-fault check-clocks-fault check-gds-merge-fault
+
+cts: $(PNR_DIR)/reports/5_cts/gate.txt
+route: $(PNR_DIR)/reports/6_route/gate.txt
+finish: $(PNR_DIR)/reports/7_final/gate.txt
+gds: $(PNR_DIR)/final.gds
+layout-image: $(PNR_DIR)/layout.png
+eco: $(PNR_DIR)/reports/8_eco/gate.txt
+
+# clock tree and timing repair
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb flow/cts.tcl $(BACK_SCRIPTS)
+	$(call pnr_stage,5_cts,cts)
+
+# routing
+$(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.def &: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/reports/5_cts/gate.txt flow/route.tcl $(BACK_SCRIPTS)
+	$(call pnr_stage,6_route,route)
+
+# fill and final views
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: \
+		$(PNR_DIR)/6_route.odb $(PNR_DIR)/reports/6_route/gate.txt flow/finish.tcl $(BACK_SCRIPTS)
+	$(call pnr_stage,7_final,finish)
+
+# a scripted round of repair on the final database
+$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def &: $(PNR_DIR)/final.odb $(PNR_DIR)/reports/7_final/gate.txt flow/eco.tcl $(BACK_SCRIPTS)
+	$(call pnr_stage,8_eco,eco)
+
+# each stage stops the flow on its failed checks, unless signoff/pending lists them
+$(PNR_DIR)/reports/5_cts/gate.txt: $(PNR_DIR)/5_cts.odb scripts/flow_gate.py $(PENDING)
+	$(flow_gate) --pending $(PENDING_FILE) --require $(PLACED_CHECKS) $(@D) | tee $@
+
+$(PNR_DIR)/reports/6_route/gate.txt: $(PNR_DIR)/6_route.odb scripts/flow_gate.py $(PENDING)
+	$(flow_gate) --pending $(PENDING_FILE) --require $(ROUTED_CHECKS) $(@D) | tee $@
+
+$(PNR_DIR)/reports/7_final/gate.txt: $(PNR_DIR)/final.odb scripts/flow_gate.py $(PENDING)
+	$(flow_gate) --pending $(PENDING_FILE) --require $(FINAL_CHECKS) $(@D) | tee $@
+
+$(PNR_DIR)/reports/8_eco/gate.txt: $(PNR_DIR)/8_eco.odb scripts/flow_gate.py $(PENDING)
+	$(flow_gate) --pending $(PENDING_FILE) --require $(ROUTED_CHECKS) $(@D) | tee $@
+
+# gds
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/reports/7_final/gate.txt scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --lef $(LAYOUT_LEFS) --gds $(KIT_GDS) \
+	    --map $(KIT_LAYER_MAP) --out $@ 2>&1 | tee $(PNR_DIR)/gds_merge.log
+
+# a layout with a cell that the restricted views do not hold must not stream
+check-gds-merge-fault: $(SC_LEF)
+	if $(KLAYOUT_PYTHON) scripts/gds_merge.py --def tests/faults/hold_unknown_cell.def --lef $(TECH_LEF) $(SC_LEF) \
+	        --gds $(KIT_GDS) --map $(KIT_LAYER_MAP) --out $(BUILD)/gds_merge_fault.gds > $(BUILD)/gds_merge_fault.txt 2>&1; then \
+	    cat $(BUILD)/gds_merge_fault.txt; echo "error: the merge streamed an unknown cell"; exit 1; \
+	fi
+	cat $(BUILD)/gds_merge_fault.txt
+	grep -q "no LEF gives sg13g2_dlygate4sd3_1" $(BUILD)/gds_merge_fault.txt
+	@echo "expected failure seen"
+
+# picture
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(SC_LEF) \
+	    MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+
+# clocks at both corners, one a session
+CLOCK_DB ?= $(PNR_DIR)/final.odb
+CLOCK_SPEF ?= $(PNR_DIR)/final.spef
+clock_report = $(pnr_env) CLOCK_DB=$(1) SPEF=$(2) CORNER=$(3) CLOCK_REPORT=$(4) \
+	$(router_run) -log $(4:.txt=.log) scripts/clock_report.tcl
+
+check-clocks: $(CLOCK_DB) $(CLOCK_SPEF)
+	mkdir -p $(PNR_DIR)/reports
+	status=0; \
+	for corner in slow fast; do \
+	    $(call clock_report,$(CLOCK_DB),$(CLOCK_SPEF),$$corner,$(PNR_DIR)/reports/clocks_$$corner.txt) || status=1; \
+	    cat $(PNR_DIR)/reports/clocks_$$corner.txt; \
+	done; \
+	exit $$status
+
+# the database before the tree, whose macros have no early branch, must fail
+check-clocks-fault: $(PNR_DIR)/4_place.odb
+	mkdir -p $(PNR_DIR)/reports
+	if $(call clock_report,$<,,slow,$(PNR_DIR)/reports/clocks_fault.txt); then \
+	    cat $(PNR_DIR)/reports/clocks_fault.txt; echo "error: the clock report passed a database without a tree"; exit 1; \
+	fi
+	cat $(PNR_DIR)/reports/clocks_fault.txt
+	grep -q "^FAIL .*A_CLK advance" $(PNR_DIR)/reports/clocks_fault.txt
+	@echo "expected failure seen"
+
+# hold buffers
+HOLD_DEF ?= $(PNR_DIR)/final.def
+check-hold-buffers: $(HOLD_DEF) $(LAYOUT_LEFS)
+	$(PYTHON) scripts/hold_buffers.py --lef $(LAYOUT_LEFS) --def $(HOLD_DEF)
+
+# one input over the limit, and one whose hold buffer is a delay cell off the approved list
+check-hold-buffers-fault: $(SC_LEF)
+	@for case in "hold_over_limit:FAIL: hold buffers take" "hold_unknown_cell:which no LEF gives"; do \
+	    input=tests/faults/$${case%%:*}.def; \
+	    if output=$$($(PYTHON) scripts/hold_buffers.py --lef $(TECH_LEF) $(SC_LEF) --def $$input 2>&1); then \
+	        echo "$$output"; echo "error: the check passed $$input"; exit 1; \
+	    fi; \
+	    echo "$$output"; \
+	    grep -q "$${case#*:}" <<< "$$output" || { echo "error: $$input failed for another reason"; exit 1; }; \
+	    echo "expected failure seen for $$input"; \
+	done
+
+# a report folder with one fault of each kind, and a pending list that holds two of them
+check-flow-gate-fault:
+	if $(flow_gate) --pending tests/faults/flow_gate/pending --require $(ROUTED_CHECKS) tests/faults/flow_gate \
+	        > $(BUILD)/flow_gate_fault.txt; then \
+	    cat $(BUILD)/flow_gate_fault.txt; echo "error: the flow gate passed the faulty reports"; exit 1; \
+	fi
+	cat $(BUILD)/flow_gate_fault.txt
+	for item in slack:setup/func/slow constrained:unconstrained/u_seq macros:legal grid:unconnected \
+	        routing:opens routing:rules/short "antenna:"; do \
+	    grep -q "^FAIL .*$$item" $(BUILD)/flow_gate_fault.txt || { echo "error: $$item not reported"; exit 1; }; \
+	done
+	grep -q "^pending .*slack:hold/func/fast" $(BUILD)/flow_gate_fault.txt
+	@echo "expected failure seen"
