@@ -261,7 +261,7 @@ module pjd_header
                  || (ac_scan && ((ta_q > 4'd3) || !ac_def_q[ta_q[1:0]]));
 
   // checkpoint rows against the slot size of each scan count
-  logic [MAX_SCANS:0] slot_too_small;
+  logic [31:0] slot_too_small;
 
   for (genvar s = 0; s <= MAX_SCANS; s++) begin : g_slot
     localparam int PASSES = (s + N_LANES - 1) / N_LANES;
@@ -269,7 +269,17 @@ module pjd_header
     assign slot_too_small[s] = int'(geom_q.tile_rows[0]) > SLOT_ROWS + 1;
   end
 
+  // no file gets past MAX_SCANS scans
+  assign slot_too_small[31:MAX_SCANS+1] = '1;
+
   assign size_bad = slot_too_small[scans_q];
+
+  // tables of the component being loaded, the fourth for a count that never occurs
+  logic [3:0]       qt_seen;
+  logic [3:0][21:0] qt_ofs;
+
+  assign qt_seen = {1'b0, seen_q};
+  assign qt_ofs = {22'd0, qt_ofs_q};
 
   // marker walk
   logic       fault;
@@ -620,7 +630,7 @@ module pjd_header
       end
 
       QT_NEXT: begin
-        state_d = seen_q[qt_comp_q] ? SEEK : QT_ZERO;
+        state_d = qt_seen[qt_comp_q] ? SEEK : QT_ZERO;
       end
 
       QT_PT: begin
@@ -727,9 +737,9 @@ module pjd_header
         file_beats_q <= 20'((24'(src_len) + 24'd7) >> 3);
         loading_q <= 1'b0;
         seek_ofs_q <= '0;
-      end else if ((state_q == QT_NEXT) && seen_q[qt_comp_q]) begin
+      end else if ((state_q == QT_NEXT) && qt_seen[qt_comp_q]) begin
         loading_q <= 1'b1;
-        seek_ofs_q <= qt_ofs_q[qt_comp_q];
+        seek_ofs_q <= qt_ofs[qt_comp_q];
       end
     end
   end

@@ -40,7 +40,8 @@ module pjd_idct
   function automatic logic [15:0] closing_groups(input int column);
     logic [15:0] groups = '0;
     for (int g = 0; g < 16; g++) begin
-      int last = 0;
+      int last;
+      last = 0;
       for (int i = 0; i < 4; i++)
         if (int'(NATURAL[4 * g + i]) % 8 > last)
           last = int'(NATURAL[4 * g + i]) % 8;
@@ -390,11 +391,9 @@ module pjd_idct
   logic signed [31:0] row_odd;
   logic signed [31:0] row_plus;
   logic signed [31:0] row_minus;
-  logic [2:0]         row_x;
 
   assign row_plus = row_sum + row_odd;
   assign row_minus = row_sum - row_odd;
-  assign row_x = {1'b0, row_phase2[2:1]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -410,8 +409,12 @@ module pjd_idct
         if (!row_phase2[0])
           row_odd <= row_sum;
         else begin
-          px_row[8 * row_x +: 8] <= clamp(row_plus);
-          px_row[8 * (3'd7 - row_x) +: 8] <= clamp(row_minus);
+          for (int x = 0; x < 4; x++) begin
+            if (row_phase2[2:1] == 2'(x)) begin
+              px_row[8 * x +: 8] <= clamp(row_plus);
+              px_row[8 * (7 - x) +: 8] <= clamp(row_minus);
+            end
+          end
         end
         if (row_phase2 == 3'd7) begin
           px_valid <= 1'b1;

@@ -76,7 +76,7 @@ module pjd_lane
   logic        halted_q;
   logic        streaming_q;
   logic        urgent_q;
-  logic [63:0] hist_q;
+  logic [3:1][5:0] hist_bases_q;
 
   // stream position: at the start of row row_q, or inside it
   logic        at_start_q;
@@ -122,6 +122,7 @@ module pjd_lane
   logic              bits_skip;
   logic              bits_raw;
   logic [127:0]      win;
+  logic [15:0]       code;
   logic [7:0]        avail;
   logic              ended;
   logic              aligned;
@@ -137,8 +138,6 @@ module pjd_lane
   logic              huff_seek;
   logic [OFS_W-1:0]  huff_ofs;
   logic              huff_take;
-  logic [15:0]       code;
-  logic [1:0]        table_sel;
   logic              hit;
   logic [4:0]        code_len;
   logic [7:0]        value;
@@ -154,6 +153,7 @@ module pjd_lane
   logic [63:0]       live;
   logic [63:0]       write;
   logic [11:0]       write_value;
+  logic [11:0]       write_dc;
   logic [63:0]       refine_bits;
   logic              dec_busy;
   logic              finishing;
@@ -162,10 +162,17 @@ module pjd_lane
 
   logic [63:0][11:0] tile;
 
-  // coverage of the arriving tile
-  logic in_covered;
+  // history of the tile in the scan's band
+  logic [63:0] hist;
 
-  assign in_covered = active_q && tag_in.valid && comps_q[tag_in.comp] && (mixed || !tag_in.pad);
+  assign hist = live & band_q;
+
+  // coverage of the arriving tile
+  logic [3:0] comps_any;
+  logic       in_covered;
+
+  assign comps_any = {1'b0, comps_q};
+  assign in_covered = active_q && tag_in.valid && comps_any[tag_in.comp] && (mixed || !tag_in.pad);
 
   // interleaved walk
   logic [1:0] first_comp;
@@ -204,10 +211,14 @@ module pjd_lane
   logic [8:0] rows;
   logic       save_now;
   logic       restart_now;
+  logic [3:0][7:0] data_cols;
+  logic [3:0][8:0] data_rows;
 
-  assign row_end = mixed ? walk_row_end : tag_q.bx == 7'(geom.data_cols[tag_q.comp] - 8'd1);
+  assign data_cols = {8'd0, geom.data_cols};
+  assign data_rows = {9'd0, geom.data_rows};
+  assign row_end = mixed ? walk_row_end : tag_q.bx == 7'(data_cols[tag_q.comp] - 8'd1);
   assign row_now = mixed ? row_q : {1'b0, tag_q.by};
-  assign rows = mixed ? geom.mcu_rows : geom.data_rows[tag_q.comp];
+  assign rows = mixed ? geom.mcu_rows : data_rows[tag_q.comp];
   assign save_now = block_end && row_end && index_mode && row_now + 9'd1 < rows;
   // an interleaved DC lane rewinds to the MCU row's start once a component row ends inside it
   assign restart_now = block_end && keep_q && mixed && tag_q.last && !row_end;
@@ -309,7 +320,6 @@ module pjd_lane
       kind_q <= '0;
       band_q <= '0;
       tag_q <= '0;
-      done_q <= 1'b1;
       busy_q <= 1'b0;
       fresh_q <= 1'b0;
       keep_q <= 1'b0;
@@ -317,7 +327,7 @@ module pjd_lane
       halted_q <= 1'b0;
       streaming_q <= 1'b0;
       urgent_q <= 1'b0;
-      hist_q <= '0;
+      hist_bases_q <= '0;
       at_start_q <= 1'b0;
       row_q <= '0;
       walk_m_q <= '0;
@@ -332,9 +342,11 @@ module pjd_lane
     end else begin
       huff_was_busy_q <= huff_busy;
       fresh_q <= step;
-      // history of the arriving tile, in the scan's band
+      // history counts below each block of 16 coefficients
       if (fresh_q) begin
-        hist_q <= live & band_q;
+        hist_bases_q[1] <= 6'($countones(hist[15:0]));
+        hist_bases_q[2] <= 6'($countones(hist[31:0]));
+        hist_bases_q[3] <= 6'($countones(hist[47:0]));
       end
 
       // blocks
@@ -349,23 +361,14 @@ module pjd_lane
           walk_sub_q <= walk_sub_next;
         end
       end
-      if (finishing) begin
-        done_q <= 1'b1;
-      end
       if (block_end && keep_q) begin
         busy_q <= 1'b0;
-        done_q <= 1'b1;
       end
       if (dec_start) begin
         keep_q <= dec_keep;
         begun_q <= 1'b1;
         at_start_q <= 1'b0;
         urgent_q <= 1'b0;
-      end
-
-      // tables ready
-      if (huff_done && !huff_bad) begin
-        done_q <= !busy_q;
       end
 
       // stream seek, from the scan start or a checkpoint
@@ -424,7 +427,6 @@ module pjd_lane
         tag_q <= tag_in;
         begun_q <= dec_start;
         busy_q <= in_covered;
-        done_q <= !in_covered;
       end
 
       // errors stop the lane until the command is aborted
@@ -447,7 +449,6 @@ module pjd_lane
                    load_scan.ah != 4'd0,
                    load_scan.ss == 6'd0};
         band_q <= (64'hFFFF_FFFF_FFFF_FFFF << load_scan.ss) & (64'hFFFF_FFFF_FFFF_FFFF >> (6'd63 - load_scan.se));
-        done_q <= !(load_active && !(load_scan.ss == 6'd0 && load_scan.ah != 4'd0));
         busy_q <= 1'b0;
         halted_q <= 1'b0;
         streaming_q <= 1'b0;
@@ -458,7 +459,6 @@ module pjd_lane
       end
       if (abort) begin
         active_q <= 1'b0;
-        done_q <= 1'b1;
         busy_q <= 1'b0;
         halted_q <= 1'b0;
         streaming_q <= 1'b0;
@@ -467,6 +467,35 @@ module pjd_lane
         seek_q <= SEEK_IDLE;
         save_q <= SAVE_IDLE;
       end
+    end
+  end
+
+  // the last symbol's lookup decides done late in the cycle, so it enters behind every other cause
+  logic done_forced;
+  logic done_held;
+
+  always_comb begin
+    done_forced = 1'b1;
+    done_held = 1'b1;
+    if (abort) begin
+      done_held = 1'b1;
+    end else if (load) begin
+      done_held = !(load_active && !(load_scan.ss == 6'd0 && load_scan.ah != 4'd0));
+    end else if (step) begin
+      done_held = !in_covered;
+    end else if (huff_done && !huff_bad) begin
+      done_held = !busy_q;
+    end else begin
+      done_forced = 1'b0;
+      done_held = done_q || (block_end && keep_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b1;
+    end else begin
+      done_q <= done_held || (finishing && !done_forced);
     end
   end
 
@@ -562,6 +591,7 @@ module pjd_lane
     .head_err    (head_err),
     .pop         (pop),
     .win         (win),
+    .code        (code),
     .avail       (avail),
     .ended       (ended),
     .aligned     (aligned),
@@ -573,26 +603,27 @@ module pjd_lane
   );
 
   pjd_lane_huff u_huff (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .start     (huff_start),
-    .stop      (abort || (load && !huff_start)),
-    .dc        (load_scan.ss == 6'd0),
-    .comps     (load_scan.comps),
-    .dht_ofs   (dht_ofs_q),
-    .busy      (huff_busy),
-    .bad       (huff_bad),
-    .seek      (huff_seek),
-    .seek_ofs  (huff_ofs),
-    .in_byte   (win[127:120]),
-    .in_ready  (avail >= 8'd8 && !bits_seek && !huff_seek),
-    .take      (huff_take),
-    .code      (code),
-    .table_sel (table_sel),
-    .hit       (hit),
-    .code_len  (code_len),
-    .value     (value)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (huff_start),
+    .stop        (abort || (load && !huff_start)),
+    .dc          (load_scan.ss == 6'd0),
+    .comps       (load_scan.comps),
+    .dht_ofs     (dht_ofs_q),
+    .busy        (huff_busy),
+    .bad         (huff_bad),
+    .seek        (huff_seek),
+    .seek_ofs    (huff_ofs),
+    .in_byte     (win[127:120]),
+    .in_ready    (avail >= 8'd8 && !bits_seek && !huff_seek),
+    .take        (huff_take),
+    .select      (dec_start),
+    .select_slot (dc ? dec_slot : 2'd0),
+    .code        (code),
+    .hit         (hit),
+    .code_len    (code_len),
+    .value       (value)
   );
 
   // decoder, clocked only while it has work
@@ -610,12 +641,6 @@ module pjd_lane
   );
 
   assign dec_halt = abort || load || huff_bad || dec_bad || fault;
-
-  always_comb begin
-    for (int k = 0; k < 64; k++) begin
-      live[k] = tile[k] != 12'd0;
-    end
-  end
 
   pjd_lane_decode u_decode (
     .clk         (dec_clk),
@@ -638,16 +663,16 @@ module pjd_lane
     .ended       (ended),
     .aligned     (aligned),
     .consume     (dec_consume),
-    .code        (code),
-    .table_sel   (table_sel),
     .hit         (hit),
     .code_len    (code_len),
     .value       (value),
     .live        (live),
-    .hist        (hist_q),
+    .hist        (hist),
+    .hist_bases  (hist_bases_q),
     .dc_coef     (tile[0]),
     .write       (write),
     .write_value (write_value),
+    .write_dc    (write_dc),
     .refine_bits (refine_bits),
     .busy        (dec_busy),
     .finishing   (finishing),
@@ -662,9 +687,11 @@ module pjd_lane
     .tile_in     (tile_in),
     .write       (write),
     .write_value (write_value),
+    .write_dc    (write_dc),
     .refine      (refine_bits),
     .al          (al_q),
     .tile        (tile),
+    .live        (live),
     .tile_out    (tile_out)
   );
 

@@ -14,6 +14,7 @@ module pjd_lane_bits (
   output logic         pop,
 
   output logic [127:0] win,
+  output logic [15:0]  code,
   output logic [7:0]   avail,
   output logic         ended,
   output logic         aligned,
@@ -26,6 +27,7 @@ module pjd_lane_bits (
 );
 
   logic [127:0] win_q;
+  logic [15:0]  code_q;   // the window's first bits again, for the code lookup alone
   logic [7:0]   avail_q;
   logic [2:0]   byte_q;
   logic         pend_q;
@@ -72,7 +74,9 @@ module pjd_lane_bits (
   end
 
   // unstuffing: an 0xFF waits for the byte after it, which makes it data (0x00) or a marker
-  logic [31:0] app;
+  // filled by byte slot, since Yosys turns a computed part-select into a select at a negative
+  // index, which Verilator reads wrongly
+  logic [3:0][7:0] app;
   logic [3:0]  app_stuffed;
   logic [2:0]  app_count;
   logic        pend_d;
@@ -91,12 +95,12 @@ module pjd_lane_bits (
       value = beat[8*i +: 8];
       if (3'(i) < take && !marker) begin
         if (raw_q) begin
-          app[31 - 8*app_count -: 8] = value;
+          app[2'd3 - app_count[1:0]] = value;
           app_count = app_count + 3'd1;
         end else if (pend_d) begin
           if (value == 8'h00) begin
             if (emit_ff_d) begin
-              app[31 - 8*app_count -: 8] = 8'hFF;
+              app[2'd3 - app_count[1:0]] = 8'hFF;
               app_stuffed[app_count[1:0]] = 1'b1;
               app_count = app_count + 3'd1;
             end
@@ -108,7 +112,7 @@ module pjd_lane_bits (
           pend_d = 1'b1;
           emit_ff_d = 1'b1;
         end else begin
-          app[31 - 8*app_count -: 8] = value;
+          app[2'd3 - app_count[1:0]] = value;
           app_count = app_count + 3'd1;
         end
       end
@@ -132,20 +136,22 @@ module pjd_lane_bits (
   logic [7:0]  total;
   logic [3:0]  crossed;
   logic [8:0]  remain;
-  logic [15:0] crossed_mask;
-  logic [4:0]  crossed_stuffed;
+  logic [15:0][4:0] advance;
 
   assign skipping = skip_q != 3'd0 && avail_q >= 8'd8;
   assign amount = skipping ? {4'd0, skip_q} : consume;
   assign total = {5'd0, bit_q} + {1'b0, amount};
   assign crossed = total[6:3];
   assign remain = {1'b0, avail_q} + {3'd0, joined_bits} - {2'b00, amount};
-  assign crossed_mask = ~(16'hFFFF << crossed);
 
+  // bytes advanced, stuffing included, for every count of crossed bytes, so that the amount
+  // only picks one
   always_comb begin
-    crossed_stuffed = '0;
-    for (int i = 0; i < 16; i++) begin
-      crossed_stuffed = crossed_stuffed + 5'(stuffed_joined[i] & crossed_mask[i]);
+    for (int c = 0; c < 16; c++) begin
+      advance[c] = 5'(c);
+      for (int i = 0; i < c; i++) begin
+        advance[c] = advance[c] + 5'(stuffed_joined[i]);
+      end
     end
   end
 
@@ -154,6 +160,7 @@ module pjd_lane_bits (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_q <= '0;
+      code_q <= '0;
       avail_q <= '0;
       byte_q <= '0;
       pend_q <= 1'b0;
@@ -174,6 +181,7 @@ module pjd_lane_bits (
       last_q <= 1'b0;
     end else if (seek) begin
       win_q <= '0;
+      code_q <= '0;
       avail_q <= '0;
       byte_q <= seek_ofs[2:0];
       pend_q <= seek_skip && !seek_raw;
@@ -193,6 +201,7 @@ module pjd_lane_bits (
       last_q <= seek_skip;
     end else begin
       win_q <= joined << amount;
+      code_q <= 16'((joined << amount) >> 112);
       avail_q <= remain[8] ? 8'd0 : remain[7:0];
       byte_q <= byte_q + take;
       pend_q <= pend_d;
@@ -212,7 +221,7 @@ module pjd_lane_bits (
       bit_q <= total[2:0];
       stuffed_q <= stuffed_joined >> crossed;
       head_q <= head_q + 22'(adv_q);
-      adv_q <= 5'(crossed) + crossed_stuffed;
+      adv_q <= advance[crossed];
       if (crossed != 4'd0) begin
         last_q <= stuffed_joined[crossed - 4'd1];
       end
@@ -224,6 +233,7 @@ module pjd_lane_bits (
 
   // past a marker the window reads zeros, since nothing joins it any more
   assign win = win_q;
+  assign code = code_q;
   assign avail = avail_q;
   assign ended = ended_q;
   assign aligned = skip_q == 3'd0;

@@ -17,8 +17,9 @@ module pjd_lane_huff (
   input  logic        in_ready,
   output logic        take,
 
+  input  logic        select,
+  input  logic [1:0]  select_slot,
   input  logic [15:0] code,
-  input  logic [1:0]  table_sel,
   output logic        hit,
   output logic [4:0]  code_len,
   output logic [7:0]  value
@@ -55,11 +56,13 @@ module pjd_lane_huff (
   logic        shift;
   logic [7:0]  shift_byte;
   logic [16:0] limit_new;
+  logic [3:0]  slots_used;
   logic        slot_used;
 
   assign pad_end = (!dc_q || slot_q == 2'd2) ? 8'(VALUES) : {2'b00, slot_q + 2'd1, 4'd0};
   assign limit_new = next_q + {9'd0, in_byte};
-  assign slot_used = comps_q[slot_q];
+  assign slots_used = {1'b0, comps_q};
+  assign slot_used = slots_used[slot_q];
 
   always_comb begin
     seek = 1'b0;
@@ -80,7 +83,10 @@ module pjd_lane_huff (
     endcase
   end
 
-  assign seek_ofs = dht_ofs[slot_q];
+  logic [3:0][21:0] slot_ofs;
+
+  assign slot_ofs = {22'd0, dht_ofs};
+  assign seek_ofs = slot_ofs[slot_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,6 +220,8 @@ module pjd_lane_huff (
 
   for (genvar length = 1; length <= 16; length++) begin : g_length
     logic [2:0][length:0] limit_q;
+    logic [2:0]           chosen_q;
+    logic [length:0]      limit;
     logic [length-1:0]    prefix;
     logic [7:0]           offset;
     logic [7:0]           sum;
@@ -226,11 +234,38 @@ module pjd_lane_huff (
       end
     end
 
+    // table of the current block, one-hot, a copy for each length
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chosen_q <= '0;
+      end else if (select) begin
+        chosen_q <= 3'b001 << select_slot;
+      end
+    end
+
+    always_comb begin
+      limit = '0;
+      offset = '0;
+      for (int t = 0; t < 3; t++) begin
+        if (chosen_q[t]) begin
+          limit = limit | limit_q[t];
+        end
+      end
+      if (chosen_q[0]) begin
+        offset = offset0_q[length - 1];
+      end
+      if (chosen_q[1]) begin
+        offset = offset | {4'd0, offset_q[1][length - 1]};
+      end
+      if (chosen_q[2]) begin
+        offset = offset | {4'd0, offset_q[2][length - 1]};
+      end
+    end
+
     assign prefix = code[15 -: length];
-    assign below[length] = {1'b0, prefix} < limit_q[table_sel];
-    assign offset = (table_sel == 2'd0) ? offset0_q[length - 1] : {4'd0, offset_q[table_sel][length - 1]};
+    assign below[length] = {1'b0, prefix} < limit;
     assign sum = 8'(prefix) + offset;
-    assign index_of[length] = (table_sel == 2'd0) ? sum : {2'b00, table_sel, sum[3:0]};
+    assign index_of[length] = chosen_q[0] ? sum : {2'b00, chosen_q[2:1], sum[3:0]};
   end
 
   // a code that fits length L fits every longer one too, so the first hit gives the length

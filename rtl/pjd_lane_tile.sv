@@ -6,13 +6,16 @@ module pjd_lane_tile (
   input  logic [63:0][11:0] tile_in,
   input  logic [63:0]       write,
   input  logic [11:0]       write_value,
+  input  logic [11:0]       write_dc,
   input  logic [63:0]       refine,
   input  logic [3:0]        al,
   output logic [63:0][11:0] tile,
+  output logic [63:0]       live,
   output logic [63:0][11:0] tile_out
 );
 
   logic [63:0][11:0] tile_q;
+  logic [63:0]       live_q;
 
   // bit masks of the refined bit position
   logic [11:0] at_al;
@@ -43,7 +46,7 @@ module pjd_lane_tile (
         flip[k][j] = (at_al[j] && !tile_q[k][j]) || (negative && above_al[j] && !seen);
         seen = seen || (tile_q[k][j] && from_al[j]);
       end
-      next[k] = write[k] ? write_value : (tile_q[k] ^ (flip[k] & {12{refine[k]}}));
+      next[k] = write[k] ? ((k == 0) ? write_dc : write_value) : (tile_q[k] ^ (flip[k] & {12{refine[k]}}));
     end
   end
 
@@ -57,9 +60,22 @@ module pjd_lane_tile (
     end
   end
 
+  // nonzero coefficients as the tile arrived, which is all a refinement reads, since the
+  // lane's own writes stay behind its position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_q <= '0;
+    end else if (step) begin
+      for (int k = 0; k < 64; k++) begin
+        live_q[k] <= tile_in[k] != 12'd0;
+      end
+    end
+  end
+
   // the hand-off carries this cycle's writes, since the step may come at the edge that lands
   // the last symbol
   assign tile = tile_q;
+  assign live = live_q;
   assign tile_out = next;
 
 endmodule

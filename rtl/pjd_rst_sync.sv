@@ -13,6 +13,14 @@ module pjd_rst_sync (
     stage <= {stage[1:0], rst_in_n};
 
   assign resetting_n = stage[1];
-  assign rst_n = test_mode ? rst_in_n : stage[2];
+
+  // test bypass in a multiplexer cell, since gates in its place could pulse the clear of
+  // every register when test_mode and an input turn together
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[2]),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

@@ -81,11 +81,12 @@ module pjd_wr
 
   // write address channel.
   // no address goes out while four blocks await a response.
-  logic [2:0] outstanding;
-  logic       address_ready;
-  logic       aw_done;
-  logic       w_done;
-  logic       b_done;
+  logic [2:0]  outstanding;
+  logic        address_ready;
+  logic [31:6] address;
+  logic        aw_done;
+  logic        w_done;
+  logic        b_done;
 
   assign aw_done = awvalid & awready;
   assign w_done = wvalid & wready & wlast;
@@ -94,15 +95,15 @@ module pjd_wr
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       address_ready <= 1'b0;
-      awaddr <= '0;
+      address <= '0;
       awvalid <= 1'b0;
     end else begin
       if (place) begin
         address_ready <= 1'b1;
         case (place_comp)
-          2'd0: awaddr[31:6] <= base_y + 26'(place_offset);
-          2'd1: awaddr[31:6] <= base_cb + 26'(place_offset);
-          default: awaddr[31:6] <= base_cr + 26'(place_offset);
+          2'd0: address <= base_y + 26'(place_offset);
+          2'd1: address <= base_cb + 26'(place_offset);
+          default: address <= base_cr + 26'(place_offset);
         endcase
       end else if (address_ready && !awvalid && outstanding < 3'(MAX_OUTSTANDING)) begin
         address_ready <= 1'b0;
@@ -111,6 +112,8 @@ module pjd_wr
       if (aw_done)
         awvalid <= 1'b0;
     end
+
+  assign awaddr = {address, 6'd0};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
