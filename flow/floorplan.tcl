@@ -143,13 +143,20 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# channel mouths
+# channels and their mouths
+# the placer would fill a channel with lane logic, whose wires then cross the mouth beside the SRAMs' own
 # lane logic is held thin where a channel opens, so that wires out of the channel find room
 set lanes_left [expr {$core_left + $shelf_width}]
 set lanes_right $east_x
 for {set slot 1} {$slot < [llength $slot_y]} {incr slot 2} {
     set bottom [expr {[lindex $slot_y [expr {$slot - 1}]] + $macro_height + $macro_halo}]
     set channel_top [expr {[lindex $slot_y $slot] - $macro_halo}]
+    # the rows next to each SRAM stay open for its read registers and tie cells
+    set inner_bottom [expr {$bottom + 5 * $row_height}]
+    set inner_top [expr {$channel_top - 5 * $row_height}]
+    create_blockage -region [list $core_left $inner_bottom $lanes_left $inner_top] -max_density $channel_density
+    create_blockage -region [list $lanes_right $inner_bottom [expr {$core_left + $core_width}] $inner_top] \
+        -max_density $channel_density
     create_blockage -region [list $lanes_left $bottom [expr {$lanes_left + $channel_mouth_length}] $channel_top] \
         -max_density $channel_mouth_density
     create_blockage -region [list [expr {$lanes_right - $channel_mouth_length}] $bottom $lanes_right $channel_top] \

@@ -12,6 +12,9 @@ repair_tie_fanout -separation 1.0
 # first placement
 global_placement -skip_io -density $place_density
 
+# sram read registers and tie cells
+source flow/sram_registers.tcl
+
 # pins
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

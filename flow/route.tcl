@@ -13,6 +13,34 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# every SRAM signal leaves its channel sideways on Metal3 and Metal5, so the channels and their
+# mouths keep most of their horizontal capacity
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+}
+set die_center [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] / 2.0}]
+foreach lower $macro_boxes {
+    foreach upper $macro_boxes {
+        lassign $lower x1 y1 x2 y2
+        lassign $upper u1 v1 u2 v2
+        if {$u1 != $x1 || $v1 <= $y2 || $v1 - $y2 > 2 * $channel_height} {
+            continue
+        }
+        if {$x1 < $die_center} {
+            set region [list $x1 $y2 [expr {$x2 + $channel_mouth_length}] $v1]
+        } else {
+            set region [list [expr {$x1 - $channel_mouth_length}] $y2 $x2 $v1]
+        }
+        set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.15
+        set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.05
+    }
+}
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

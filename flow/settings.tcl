@@ -63,7 +63,9 @@ set shelf_orient {}
 foreach slot $west_shelf {
     lappend shelf_orient [expr {[llength $shelf_orient] % 2 ? "R0" : "MX"}]
 }
-set channel_height 90.0
+set channel_height 110.0
+# cell density inside a channel, beyond the rows of read registers and tie cells beside the SRAMs
+set channel_density 0
 set macro_halo 10.0
 set channel_mouth_length 100.0
 set channel_mouth_density 40

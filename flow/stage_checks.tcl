@@ -63,7 +63,11 @@ proc write_stage_checks {dir {routed 0}} {
             continue
         }
         set pin [get_pins -quiet $name]
-        if {$pin ne "" && [string match "*group path delay*" [report_checks -to $pin -path_delay max -format end]]} {
+        set text ""
+        if {$pin ne ""} {
+            with_output_to_variable text { report_checks -to $pin -path_delay max -format end }
+        }
+        if {[string match "*group path delay*" $text]} {
             lappend excused "$name\tbounded by set_max_delay"
             continue
         }
