@@ -134,7 +134,7 @@ ci:
 # full sign-off
 # starts from a clean flow, and can run in the background: make signoff > build/signoff.log 2>&1 &
 # the own checks run even where sign-off fails, and the target fails if any of them did
-SIGNOFF_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route finish gds)
+SIGNOFF_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route finish eco gds)
 SIGNOFF_CHECKS := check-floorplan check-cells-layout xcheck scan-shift equiv
 
 .PHONY: signoff

@@ -69,7 +69,7 @@
       "+test=window",
       "+test=corrupt",
       "+test=stalls",
-      "+test=axi_errors",
+      "+test=axi_errors +seed=2",
       "+test=registers",
       "+test=core_reset",
       "+test=ctl_reset"

@@ -15,7 +15,7 @@ if {$spef_slow ne "" && $spef_fast ne ""} {
     read_spef -corner slow $spef_slow
     read_spef -corner fast $spef_fast
 } else {
-    read_parasitics $pnr_dir/8_eco_start.spef
+    read_parasitics $pnr_dir/final.spef
 }
 report_worst_slack -max
 report_worst_slack -min

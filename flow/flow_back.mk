@@ -19,7 +19,7 @@ FINAL_CHECKS := $(PLACED_CHECKS),wiring,antenna
 cts: $(PNR_DIR)/reports/5_cts/gate.txt
 route: $(PNR_DIR)/reports/6_route/gate.txt
 finish: $(PNR_DIR)/reports/7_final/gate.txt
-gds: $(PNR_DIR)/final.gds
+gds: $(PNR_DIR)/pjd.gds
 layout-image: $(PNR_DIR)/layout.png
 eco: $(PNR_DIR)/reports/8_eco/gate.txt
 
@@ -53,8 +53,8 @@ $(PNR_DIR)/reports/7_final/gate.txt: $(PNR_DIR)/final.odb scripts/flow_gate.py $
 $(PNR_DIR)/reports/8_eco/gate.txt: $(PNR_DIR)/8_eco.odb scripts/flow_gate.py $(PENDING)
 	$(flow_gate) --pending $(PENDING_FILE) --require $(ROUTED_CHECKS) $(@D) | tee $@
 
-# gds
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/reports/7_final/gate.txt scripts/gds_merge.py
+# gds, of the database after the ECO round
+$(PNR_DIR)/pjd.gds: $(PNR_DIR)/8_eco.def $(PNR_DIR)/reports/8_eco/gate.txt scripts/gds_merge.py
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --lef $(LAYOUT_LEFS) --gds $(KIT_GDS) \
 	    --map $(KIT_LAYER_MAP) --out $@ 2>&1 | tee $(PNR_DIR)/gds_merge.log
 
@@ -69,13 +69,13 @@ check-gds-merge-fault: $(SC_LEF)
 	@echo "expected failure seen"
 
 # picture
-$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def scripts/layout_image.tcl
+$(PNR_DIR)/layout.png: $(PNR_DIR)/8_eco.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(SC_LEF) \
 	    MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
 
 # clocks at both corners, one a session
-CLOCK_DB ?= $(PNR_DIR)/final.odb
-CLOCK_SPEF ?= $(PNR_DIR)/final.spef
+CLOCK_DB ?= $(PNR_DIR)/8_eco.odb
+CLOCK_SPEF ?= $(PNR_DIR)/8_eco.spef
 clock_report = $(pnr_env) CLOCK_DB=$(1) SPEF=$(2) CORNER=$(3) CLOCK_REPORT=$(4) \
 	$(router_run) -log $(4:.txt=.log) scripts/clock_report.tcl
 
@@ -99,7 +99,7 @@ check-clocks-fault: $(PNR_DIR)/4_place.odb
 	@echo "expected failure seen"
 
 # hold buffers
-HOLD_DEF ?= $(PNR_DIR)/final.def
+HOLD_DEF ?= $(PNR_DIR)/8_eco.def
 check-hold-buffers: $(HOLD_DEF) $(LAYOUT_LEFS)
 	$(PYTHON) scripts/hold_buffers.py --lef $(LAYOUT_LEFS) --def $(HOLD_DEF)
 

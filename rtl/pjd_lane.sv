@@ -563,6 +563,7 @@ module pjd_lane
     .seek_ofs   (fetch_ofs),
     .enable     (fetch_on),
     .urgent     (urgent_q),
+    .abort      (abort),
     .rd_req     (rd_req),
     .rd_addr    (rd_addr),
     .rd_len     (rd_len),

@@ -10,6 +10,7 @@ module pjd_lane_fetch #(
   input  logic [21:0] seek_ofs,
   input  logic        enable,
   input  logic        urgent,
+  input  logic        abort,
 
   output logic        rd_req,
   output logic [31:3] rd_addr,
@@ -88,7 +89,12 @@ module pjd_lane_fetch #(
       drop_q <= '0;
     end else begin
       // request
+      // an aborted command takes back a request still waiting, since the arbiter grants nothing
+      // during the abort and would otherwise grant it once the next command has started
       if (rd_gnt) begin
+        req_q <= 1'b0;
+        stale_q <= 1'b0;
+      end else if (abort) begin
         req_q <= 1'b0;
         stale_q <= 1'b0;
       end else if (ask) begin

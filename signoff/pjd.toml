@@ -5,8 +5,8 @@ related_clocks = [["core_clk", "ctl_clk"]]
 
 [files]
 synth = "build/synth/pjd.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr/8_eco.def"
+gds = "build/pnr/pjd.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +63,13 @@ output_pct = [0.0, 30.0]
 what = "unread_input"
 names = ["s_axil_wstrb"]
 reason = "write strobes are ignored, every register is written whole (interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "reads are whole 8-byte beats in bursts of at most eight (interface, Ports); AXI4 has no narrower ARLEN or unaligned address form without ARSIZE"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awlen"]
+reason = "every block is one 64-byte aligned burst of eight beats (interface, Ports); AWLEN has no default in AXI4, so it is driven"

@@ -1191,6 +1191,24 @@ module pjd_tb;
     fill_planes();
     run_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0);
     compare_planes(1'b0, 0, 0);
+
+    // a write error on each of the first Y blocks in turn, with every channel stalling, so that the
+    // abort meets lane requests still waiting for their grant; no read may follow the end event
+    load_case("default_420");
+    program_case();
+    memory_stall = 1'b1;
+    read_latency = 40;
+    for (int i = 0; i < 16; i++) begin
+      write_error_low = plane_base[0] + 32'(i * 64);
+      write_error_high = write_error_low + 64;
+      run_command(CMD_BOTH, 0, mcu_rows, -1, ERR_WRERR);
+    end
+    write_error_low = '0;
+    write_error_high = '0;
+    fill_planes();
+    run_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0);
+    compare_planes(1'b0, 0, 0);
+    memory_stall = 1'b0;
   endtask
 
   // an event that lands in the cycle of an IRQ_STATUS clear keeps its bit
@@ -1592,10 +1610,10 @@ module pjd_tb;
     case (test_name)
       "workload":   case_list = '{"workload"};
       "sampling":   case_list = '{"default_444", "default_420"};
-      "scans":      case_list = '{"scans16", "refine93", "huff176", "dqt_redef"};
+      "scans":      case_list = '{"scans16", "refine93", "huff176", "dqt_redef", "dc_walk", "refine_al"};
       "geometry":   case_list = '{"narrow48", "odd_pad", "eobrun_rows"};
       "wide":       case_list = '{"wide1024"};
-      "window":     case_list = '{"window", "stuffed_ckpt"};
+      "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far"};
       "corrupt":    case_list = '{"corrupt_noindex", "corrupt_soi", "corrupt_baseline", "corrupt_dri", "corrupt_scans",
                                   "corrupt_huff", "corrupt_trunc", "corrupt_window", "odd_pad"};
       "stalls":     test_stalls();

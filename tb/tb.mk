@@ -13,14 +13,20 @@ MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 KIT_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_LIBRARY := $(addprefix -v ,$(KIT_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(MACROS),$(KIT_SRAM_VERILOG)/$(macro).v))
-BENCH_CELLS := $(TB_BUILD)/models/sg13g2_slgcp_1.v
+BENCH_CELLS := $(TB_BUILD)/models/sg13g2_slgcp_1.v $(TB_BUILD)/models/sg13g2_mux2_1.v
 BENCH_DESIGN = $(BENCH_CELLS) $(BENCH_LIBRARY) $(BENCH_RTL)
 
-# the kit's model of the clock gate is built on a UDP that Verilator does not take, so a plain one is written here
-$(BENCH_CELLS):
+# the kit's models of the cells that the RTL instantiates are built on UDPs that Verilator does not take,
+# so plain ones are written here
+$(TB_BUILD)/models/sg13g2_slgcp_1.v:
 	@mkdir -p $(@D)
 	printf '%s\n' 'module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);' '  output GCLK;' '  input GATE, CLK, SCE;' \
 	    '  reg enable;' '  always_latch if (!CLK) enable = GATE | SCE;' '  assign GCLK = CLK & enable;' 'endmodule' > $@
+
+$(TB_BUILD)/models/sg13g2_mux2_1.v:
+	@mkdir -p $(@D)
+	printf '%s\n' 'module sg13g2_mux2_1 (X, A0, A1, S);' '  output X;' '  input A0, A1, S;' \
+	    '  assign X = S ? A1 : A0;' 'endmodule' > $@
 
 # a run passes when its last line is BENCH PASS and no line reports a failure
 # lines that start with "- " are the simulator's closing report

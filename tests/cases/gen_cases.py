@@ -267,6 +267,63 @@ def case_huff176():
     return Case("huff176", data, note="fixed complete 176-value AC table, 16-bit codes in use")
 
 
+def case_dc_walk():
+    frame, coefs, qtables = own_image(40, 24, True, 90, seed=24, detail=2.0, dc_slots=(0, 1, 2))
+    # Cb codes are all 7 bits and Cr codes all 8, so a block looked up in the other table decodes wrongly
+    fixed = {(0, 1): ([0] * 6 + [12] + [0] * 9, list(range(12))),
+             (0, 2): ([0] * 7 + [12] + [0] * 8, list(range(12)))}
+    S = enc.Scan
+    script = [
+        S((0,), 0, 0, 0, 2),
+        S((0,), 1, 63),
+        S((1, 2), 0, 0, 0, 2, fixed=fixed),
+        S((0, 1, 2), 0, 0, 2, 1),
+        S((1,), 1, 63),
+        S((2,), 1, 63),
+        S((0,), 0, 0, 1, 0),
+        S((1, 2), 0, 0, 1, 0),
+    ]
+    data = enc.encode(frame, coefs, qtables, script)
+    return Case("dc_walk", data, note="interleaved DC scans in lanes 2 and 3, of Cb and Cr with DC tables of "
+                                      "their own, of all three and of Cb and Cr")
+
+
+def case_refine_al():
+    width, height = 24, 16
+    frame = enc.Frame(width, height, False)
+    rng = np.random.default_rng(25)
+    qtables = {0: [1] * 64, 1: [1] * 64}
+    coefs = [np.zeros((2, 3, 64), dtype=np.int64) for _ in range(3)]
+    sign = rng.choice([-1, 1], (2, 3, 63))
+    for c in range(3):
+        coefs[c][..., 0] = rng.integers(-200, 200, (2, 3))
+    # Y avoids magnitudes 8 to 15 and 32 to 63, whose history the skipped and repeated bits would
+    # leave out of step between encoder and decoder
+    magnitude = rng.choice([0, 0, 0, 0, 5, 6, 7, 17, 22, 29, 70, 81, 96, 113, 150, 176, 211, 245, 301], (2, 3, 63))
+    coefs[0][..., 1:] = sign * magnitude
+    y = coefs[0].reshape(6, 64)
+    y[:3, 11] = [-96, -160, -224]
+    y[3:, 36] = [80, -112, 208]
+    # Cb avoids 64 to 127 for the same reason
+    magnitude = rng.choice([0, 0, 0, 3, 40, 130, 150, 200, 230, 300, 330, 456, 500], (2, 3, 63))
+    coefs[1][..., 1:] = sign * magnitude
+    coefs[2][..., 1:] = rng.integers(-30, 31, (2, 3, 63)) * (rng.random((2, 3, 63)) < 0.3)
+    S = enc.Scan
+    script = [
+        S((0, 1, 2)),
+        S((0,), 1, 63, 0, 5),
+        S((1,), 1, 63, 0, 7),
+        S((2,), 1, 63),
+        S((0,), 1, 63, 5, 5),
+        S((0,), 1, 63, 5, 4),
+        S((0,), 1, 63, 4, 2),
+        S((1,), 1, 63, 7, 6),
+    ]
+    data = enc.encode(frame, coefs, qtables, script)
+    return Case("refine_al", data,
+                note="AC refinements with Al repeated (bit set already), Al skipping a bit and Al 6")
+
+
 def case_dqt_redef():
     width, height = 48, 32
     frame = enc.Frame(width, height, True, tq=(0, 0, 0))
@@ -348,6 +405,62 @@ def case_stuffed_ckpt():
     raise RuntimeError("no stuffed checkpoint found")
 
 
+def idle_window(data, pos):
+    # data bytes that a lane's bit window holds from pos once it has filled while idle. the
+    # window takes the stream a 4-byte file chunk at a time, a stuffed 0xFF counting in the chunk
+    # of its 0x00, and stops at the first chunk that does not fit in 16 bytes
+    chunks = {}
+    while pos + 1 < len(data) and len(chunks) < 8:
+        if data[pos] == 0xFF:
+            if data[pos + 1] != 0x00:
+                break
+            chunks.setdefault((pos + 1) // 4, []).append(0xFF)
+            pos += 2
+        else:
+            chunks.setdefault(pos // 4, []).append(data[pos])
+            pos += 1
+    window = []
+    for key in sorted(chunks):
+        if len(window) + len(chunks[key]) > 16:
+            break
+        window += chunks[key]
+    return window
+
+
+def case_stuffed_far():
+    # Y row 0 of scan 1 ends inside an EOB run, so the lane takes its row 1 checkpoint with no bits
+    # consumed. try lengths of block (0,0) and of a leading run in block (0,1) until that checkpoint
+    # is on a byte boundary, not after a stuffed byte, and the bit window then fills to exactly
+    # 16 bytes with a stuffed 0xFF last
+    frame = enc.Frame(24, 32, False)
+    qtables = {0: [2] * 64, 1: [2] * 64}
+    rng = np.random.default_rng(26)
+    coefs = [np.zeros((4, 3, 64), dtype=np.int64) for _ in range(3)]
+    for c in range(3):
+        coefs[c][..., 0] = rng.integers(-100, 100, (4, 3))
+        coefs[c][..., 1:] = rng.integers(-6, 7, (4, 3, 63)) * (rng.random((4, 3, 63)) < 0.2)
+    y = coefs[0]
+    y[0, :, 1:] = 0
+    y[1, 0, 1:] = 0
+    y[1, 0, 14:21] = 1023
+    for lead in range(8):
+        for size in range(1, 11):
+            for ones in range(7):
+                y[0, 0, 1:] = 0
+                y[0, 0, 1:1 + lead] = 3
+                y[0, 0, 1 + lead] = (1 << size) - 1
+                y[1, 0, 1:14] = 0
+                y[1, 0, 14 - ones:14] = 1
+                data = enc.encode(frame, coefs, qtables, simple_script())
+                result = model.decode(data)
+                byte_ofs, bit_ofs, skip, _ = result.scans[1].checkpoints[1]
+                window = idle_window(data, byte_ofs)
+                if bit_ofs == 0 and skip == 0 and data[byte_ofs - 1] != 0 and window[15:] == [0xFF]:
+                    return Case("stuffed_far", data, command=model.INDEX, second=(model.DECODE, 1, 3),
+                                note="Y row 1 of scan 1 starts in an EOB run, 15 data bytes before a stuffed 0xFF")
+    raise RuntimeError("no checkpoint before a far stuffed byte found")
+
+
 def case_window():
     rgb = synthetic_rgb(48, 64, seed=23)
     return Case("window", pillow_jpeg(rgb, 80, 2), command=model.INDEX, second=(model.DECODE, 1, 2),
@@ -386,7 +499,7 @@ def all_cases():
     cases = [
         case_default_420(), case_default_444(), case_workload(), case_scans16(), case_wide1024(),
         case_narrow48(), case_refine93(), case_odd_pad(), case_eobrun_rows(), case_stuffed_ckpt(),
-        case_window(), case_huff176(), case_dqt_redef(),
+        case_window(), case_huff176(), case_dqt_redef(), case_dc_walk(), case_refine_al(), case_stuffed_far(),
     ]
     return cases + corrupt_cases()
 
