@@ -117,7 +117,7 @@ endef
 .PHONY: ci
 ci:
 	@mkdir -p $(dir $(CI_TIMES)) && : > $(CI_TIMES)
-	$(call ci_step,sign-off front end,signoff run signoff/pjd.toml --only lock$(comma)design$(comma)bench)
+	$(call ci_step,sign-off front end,signoff run signoff/pjd.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	$(call ci_step,model tests,$(PYTHON) -m pytest -q model)
 	$(call ci_step,cell-list check on bad inputs,$(MAKE) check-cells-fault)
 	$(foreach step,$(CI_FLOW),$(call ci_step,flow $(step),$(MAKE) $(step))$(newline))

@@ -128,3 +128,22 @@ check-flow-gate-fault:
 	done
 	grep -q "^pending .*slack:hold/func/fast" $(BUILD)/flow_gate_fault.txt
 	@echo "expected failure seen"
+
+# the README's picture, small and in 64 colours
+.PHONY: doc-picture
+doc-picture: $(PNR_DIR)/8_eco.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(PNR_DIR)/layout_small.png IMAGE_WIDTH=480 TECH_LEF=$(TECH_LEF) \
+	    CELL_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+	$(PYTHON) -c "from PIL import Image; Image.open('$(PNR_DIR)/layout_small.png').convert('RGB').quantize(64).save('doc/layout.png', optimize=True)"
+
+# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and the cell-list result
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(PNR_DIR)/pjd.gds $(PNR_DIR)/8_eco.odb flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	    $(pnr_env) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$$corner $(router_run) -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	cp $(PNR_DIR)/pjd.gds $(PNR_DIR)/8_eco.spef $(PNR_DIR)/8_eco.v $(HANDOFF_DIR)/
+	cp constraints/pjd_func.sdc constraints/pjd_shift.sdc $(HANDOFF_DIR)/
+	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(PNR_DIR)/8_eco.def | tee $(HANDOFF_DIR)/cell_list_check.txt
