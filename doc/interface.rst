@@ -65,4 +65,6 @@ two lanes requesting the read master together       urgent first, then the heade
 a lane and the header unit requesting together      the header unit first, unless the lane's request is urgent
 ==================================================  ======================================================
 
+Every RW register resets to 0 with ctl_rst_n. STATUS and INFO reflect the core: a reset of ctl alone leaves STATUS.INDEXED and INFO as they were, and STATUS.BUSY stays set while a command that started before the reset runs to its end. A reset of core alone clears BUSY and INDEXED, and raises no event.
+
 STATUS.BUSY rises in the ctl cycle after the START is accepted and falls when the command's end event is seen. STATUS.ERROR is cleared by a START and set at the error event. STATUS.INDEXED is set at the end of an INDEX without error, and cleared by a START with INDEX, by any error and by a core reset.

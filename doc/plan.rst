@@ -234,3 +234,32 @@ A reset of core alone stops the engine and both masters, which drive no valid an
 In mode ``func`` both clocks run at speed, with ``scan_en`` and ``test_mode`` low. In mode ``shift`` both clock ports carry the 25 MHz tester clock (40 ns), ``scan_en`` and ``test_mode`` are high, every clock gate is open through its test enable and the reset synchronizers are bypassed. There are 8 scan chains of about equal length. The ctl_clk flops form the head of one chain, and no lockup latch is used, since none is on the approved list, so the step into the core_clk flops is timed in shift mode like any other path. No chain ends on a synchronizer's first stage.
 
 Clock gates stop a lane's decoder while the tile it holds is not covered by its scan, the back end during INDEX alone, and the enable-loaded registers that synthesis finds.
+
+Floorplan and clock structure
+=============================
+
+The floorplan is described in the Cuesta-PJD floorplan document: a 3:2 outline sized from the synthesized area at 66% utilization, two shelves of SRAMs on the west and east edges with channels that face the lanes, the lanes between them and the two hubs above. This section gives the clock structure and the budgets that the layout is built to.
+
+Both clocks enter on their pins (``core_clk`` at the middle of the south edge, ``ctl_clk`` on the west edge) and are buffered into trees of the approved buffers, at most eight loads a buffer, since the library's fanout limit of 8 binds the clock tree too. The two trees are balanced against each other, so that the synchronous crossing sees the same insertion delay on both sides, within 0.1 ns at each corner.
+
+The clock pins of the nine SRAMs are taken off the register tree and hang on an early branch from the root. The SRAMs' read data appears 6.4 ns after their clock at the slow corner, and their data and address inputs need 0.85 to 1.05 ns of hold there and 0.34 to 0.41 ns at the fast corner. A branch that reaches the SRAMs 0.9 to 1.0 ns ahead of the registers at the slow corner (about 0.45 ns at the fast corner) gives the read path that much more time, and lets the register outputs that feed the SRAMs meet hold with no more than a few buffers. The wrappers' read registers and the SRAMs' tie cells stand in the rows beside each SRAM's pin edge.
+
+Budgets
+-------
+
+============================  ================================================  ==================
+quantity                      derivation                                        budget
+============================  ================================================  ==================
+core_clk setup, slow corner   8.0 ns less 0.25 ns uncertainty, 5% late derate   about 7.4 ns of logic and wire
+SRAM read path                8.0 + 0.95 early branch - 6.4 clock-to-output     about 2.3 ns to the read register
+AXI4 ports                    4.0 ns outside of 8.0 ns, less 0.25 ns            3.75 ns inside
+AXI4-Lite ports               6.4 ns outside of 16.0 ns, less 0.25 ns           9.35 ns inside
+irq                           3.2 ns outside of 16.0 ns, less 0.25 ns           12.55 ns inside
+scan ports (shift, 40 ns)     30% of the period outside                         12 ns outside
+hold uncertainty              both corners                                      0.05 ns
+hold buffers                  2% of standard-cell area                          about 70,000 um2
+static drop                   3% of 1.20 V at the typical corner                36 mV a rail
+outline                       cells with scan flops and macros at 66%           at most 7.0 mm2
+============================  ================================================  ==================
+
+Port budgets count from the mean clock arrival at the port registers. Every AXI and AXI4-Lite port is driven by or captured in a register, and the placer keeps those registers near their pins.
