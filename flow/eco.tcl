@@ -43,7 +43,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set setup_margin [setting ECO_SETUP_MARGIN $setup_margin]
 set hold_margin [setting ECO_HOLD_MARGIN $hold_margin]
-repair_design
+# sign-off extracts with 12% more capacitance at the slow corner than the flow's rules, so slew and load
+# keep a fifth of their limits in hand here
+repair_design -slew_margin 20 -cap_margin 20
 repair_setup_hold
 
 # only new and resized cells move

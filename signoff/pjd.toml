@@ -3,10 +3,13 @@ design = "design.json"
 patience = 4
 related_clocks = [["core_clk", "ctl_clk"]]
 
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/pjd.v"
-def = "build/pnr/8_eco.def"
-gds = "build/pnr/pjd.gds"
+def = "$pnr/8_eco.def"
+gds = "$pnr/pjd.gds"
 
 [[mode]]
 name = "func"
