@@ -64,8 +64,8 @@ First review
    * - R10
      - Sign-off fits this machine up to about 150,000 synthesized cells at 130 nm. The faster mapping gave 1.3 times the cells in earlier work, about 143,000 at 8 lanes.
      - minor
-     - Synthesized cells are budgeted under 150,000.
-     - synthesis cell count, runs/
+     - Synthesized cells are budgeted under 150,000. Not met: the lane synthesized to 3.3 times its estimate, and the block is 190,046 cells at four lanes, the fewest that reach the throughput target for a colour image. Full sign-off runs on this machine at that size (runs/signoff_runs.rst).
+     - synthesis cell count and sign-off run time, runs/
    * - R11
      - libjpeg's default colour script has 10 scans, so 8 lanes take two passes a row, up to about 128 cycles a block (three passes with the four lanes that trial synthesis left).
      - serious as reported

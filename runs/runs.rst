@@ -1,0 +1,99 @@
+====
+Runs
+====
+
+One row a run of the flow at full size. WNS and TNS are setup at the slow corner, hold is the worst hold slack at the fast corner, overflow is global-route overflow, DRC is the router's violation count, area is standard-cell area without fill. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - syn-n8
+     - feb23ee
+     - synthesis, 8 lanes
+     - -3.00 (estimate)
+     - -35,259 (ideal)
+     - -
+     - -
+     - -
+     - 5,082,000
+     - trial_synthesis.rst
+   * - syn-n4
+     - 35fa104
+     - synthesis, 4 lanes
+     - -0.09 (estimate)
+     - -1,736 (ideal)
+     - -
+     - -
+     - -
+     - 2,971,000
+     - trial_synthesis.rst
+   * - pl-n4
+     - 35fa104
+     - placement
+     - -1.07
+     - -113.6
+     - -0.65 (before the tree)
+     - -
+     - -
+     - 3,531,000
+     - trial_synthesis.rst
+   * - rt-1
+     - 1dde274
+     - global route, stopped
+     - +0.03 (tree)
+     - 0
+     - +0.04
+     - 718 nets over 290 tracks
+     - -
+     - -
+     - routing_channels.rst
+   * - rt-2, rt-3, rt-4
+     - ad780c9
+     - global route or tree gate, stopped
+     - see record
+     - -
+     - -
+     - 600 to 1,678 nets
+     - -
+     - -
+     - routing_channels.rst
+   * - rt-5
+     - 96e3f5b
+     - detailed route, GDS
+     - +0.32
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 3,545,000
+     - routing_channels.rst, signoff_runs.rst
+   * - rt-6
+     - 273e7c5
+     - ECO round, GDS
+     - +0.26
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 3,545,000
+     - signoff_runs.rst
+   * - rt-7
+     - 34d7e07
+     - ECO round with margins, GDS
+     - +0.26
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 3,545,000
+     - signoff_runs.rst
