@@ -46,3 +46,19 @@ electrical items            11 of 19      11 of 19      19 of 19
 load violations, slow       12            11            0
 drc, lvs                    pass, pass    not reached   not run
 ==========================  ============  ============  ============
+
+so-3: layout rt-7 (commit 34d7e07)
+==================================
+
+The full run with ``--record``, 12 jobs, started from the layout that the flow had rebuilt from a clean layout folder with the ECO margins. In its first 26 minutes it passed every check that it reached, 25 in all: lock, design, bench, size, placement, structure, grid, antenna, crossings, coverage, macros, parasitics, electrical, corners, slack, gatesim, power, exceptions, clocks, constrained, sdc, mutants, equiv and ir. Excerpts:
+
+::
+
+  PASS  electrical   19 of 19 items passed, 742 s
+  PASS  slack        36 of 36 items passed, 749 s
+  PASS  gatesim      24 of 24 items passed, 840 s
+  PASS  mutants      2 of 2 items passed, 1354 s
+  PASS  equiv        6 of 6 items passed, 1374 s
+  PASS  ir           2 of 2 items passed, 1581 s
+
+Static drop was 0.08% on VDD and 0.09% on VSS, fed over the TopMetal1 pin shapes (42 for VDD, 43 for VSS). This is the block's own share. The chip grid's drop from the bumps to those pins comes on top and is not analysed here. The routing, drc, lvs and rtl checks had not ended when this record was written, and the run has no verdict.
