@@ -61,4 +61,10 @@ The full run with ``--record``, 12 jobs, started from the layout that the flow h
   PASS  equiv        6 of 6 items passed, 1374 s
   PASS  ir           2 of 2 items passed, 1581 s
 
-Static drop was 0.08% on VDD and 0.09% on VSS, fed over the TopMetal1 pin shapes (42 for VDD, 43 for VSS). This is the block's own share. The chip grid's drop from the bumps to those pins comes on top and is not analysed here. The routing, drc, lvs and rtl checks had not ended when this record was written, and the run has no verdict.
+Static drop was 0.08% on VDD and 0.09% on VSS, fed over the TopMetal1 pin shapes (42 for VDD, 43 for VSS). This is the block's own share. The chip grid's drop from the bumps to those pins comes on top and is not analysed here. The run was then killed by the kernel's out-of-memory killer at about 26 minutes, while the routing, drc, lvs and rtl checks were running:
+
+::
+
+  Out of memory: Killed process 25414 (python3) total-vm:22195220kB, anon-rss:17190996kB
+
+The sign-off process itself held 17 GB, beside its twelve jobs and the project's own equivalence proof (4.4 GB), on a 47 GB machine. The run has no verdict. Run so-4 repeats the unfinished checks with four jobs and nothing else running.
