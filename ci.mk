@@ -135,6 +135,8 @@ ci:
 # starts from a clean flow, and can run in the background: make signoff > build/signoff.log 2>&1 &
 # the own checks run even where sign-off fails, and the target fails if any of them did
 SIGNOFF_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route finish eco gds)
+# a whole run of this size holds about 17 GB itself, so its jobs are kept few
+SIGNOFF_JOBS ?= 6
 SIGNOFF_CHECKS := check-floorplan check-cells-layout xcheck scan-shift equiv
 
 .PHONY: signoff
@@ -143,7 +145,7 @@ signoff:
 	rm -f $(SYNTH_DIR)/*.*
 	$(foreach step,$(SIGNOFF_FLOW),$(MAKE) $(step)$(newline))
 	status=0; \
-	signoff run signoff/pjd.toml < /dev/null || status=1; \
+	signoff run signoff/pjd.toml -j $(SIGNOFF_JOBS) < /dev/null || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || { echo "error: $$check failed"; status=1; }; \
 	done; \
