@@ -68,3 +68,16 @@ Static drop was 0.08% on VDD and 0.09% on VSS, fed over the TopMetal1 pin shapes
   Out of memory: Killed process 25414 (python3) total-vm:22195220kB, anon-rss:17190996kB
 
 The sign-off process itself held 17 GB, beside its twelve jobs and the project's own equivalence proof (4.4 GB), on a 47 GB machine. The run has no verdict. Run so-4 repeats the unfinished checks with four jobs and nothing else running.
+
+so-4: layout rt-7, the checks that so-3 left
+============================================
+
+``signoff run signoff/pjd.toml --only routing,drc,lvs,rtl,goals,faults,record,levels -j 4``. The first attempt stopped at once, because the bench's empty list of open items and signoff/pending stood side by side (``SIGNOFF ERROR: there are two lists of open items``); the bench's list was removed. The second passed:
+
+::
+
+  PASS  lvs          11 of 11 items passed, 1593 s
+  PASS  routing      6 of 6 items passed, 1894 s
+  PASS  drc          3 of 3 items passed, 2225 s
+
+The rtl check and the project checks after it were still running when this record was written.
