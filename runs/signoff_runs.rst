@@ -80,4 +80,6 @@ so-4: layout rt-7, the checks that so-3 left
   PASS  routing      6 of 6 items passed, 1894 s
   PASS  drc          3 of 3 items passed, 2225 s
 
-The rtl check and the project checks after it were still running when this record was written.
+  PASS  rtl          7 of 7 items passed, 3319 s
+
+The rtl check rests 2,694 of its 83,913 compare points (row-buffer SRAM data inputs) on 20,000 random cycles, as its note says. goals and record ended with an error, because a partial run measures neither the die area nor the bench figure and no runs/signoff.csv has been recorded yet. A whole run with --record is the next step.
