@@ -134,6 +134,7 @@ ci:
 # full sign-off
 # starts from a clean flow, and can run in the background: make signoff > build/signoff.log 2>&1 &
 # the own checks run even where sign-off fails, and the target fails if any of them did
+# the run writes its figures to runs/signoff.csv (--record)
 SIGNOFF_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route finish eco gds)
 # a whole run of this size holds about 17 GB itself, so its jobs are kept few
 SIGNOFF_JOBS ?= 6
@@ -145,7 +146,7 @@ signoff:
 	rm -f $(SYNTH_DIR)/*.*
 	$(foreach step,$(SIGNOFF_FLOW),$(MAKE) $(step)$(newline))
 	status=0; \
-	signoff run signoff/pjd.toml -j $(SIGNOFF_JOBS) < /dev/null || status=1; \
+	signoff run signoff/pjd.toml -j $(SIGNOFF_JOBS) --record < /dev/null || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || { echo "error: $$check failed"; status=1; }; \
 	done; \
