@@ -78,6 +78,9 @@ def main():
     parser.add_argument("--source", action="append", help="reference sources in place of design.json's")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock seconds")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--golden-netlist",
+                        help="an earlier netlist of the flow in place of the RTL; registers are then paired one to one")
+    parser.add_argument("--mem", type=int, default=12, help="memory limit of the proof in GB")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -123,6 +126,18 @@ def main():
     (inputs / "net.v").write_text(text)
     print(f"netlist {netlist}, outputs left out: {' '.join(removed) or 'none'}")
 
+    if args.golden_netlist:
+        golden = Path(args.golden_netlist)
+        if not golden.is_file():
+            fail(f"no golden netlist {golden}")
+        golden_text, golden_removed = strip_outputs(golden.read_text(), top, inserted_ports)
+        if sorted(golden_removed) != sorted(removed):
+            fail(f"the golden netlist leaves out {golden_removed}, the netlist {removed}")
+        (inputs / "ref.v").write_text(golden_text)
+        print(f"golden netlist {golden}: registers paired one to one")
+        prove(args, work, top, clocks, libs, constants, golden_x="free", hints=[], paired=True)
+        return
+
     # reference
     command = ["gatesyn", "ref", "--top", top, "-o", inputs / "ref.v", "--findings", inputs / "ref.findings"]
     for lib in libs:
@@ -151,22 +166,33 @@ def main():
         hints = ["in/hints"]
     else:
         print(f"note: no hints in {args.hints}")
+    prove(args, work, top, clocks, libs, constants, golden_x, hints, paired=False)
 
-    # job
+
+def prove(args, work, top, clocks, libs, constants, golden_x, hints, paired):
+    """Write the job file and run the proof; exit 0 only on a pass."""
+    boxes = work / "in" / "ref.v.boxes"
+    golden = ["in/ref.v", "in/ref.v.boxes"] if boxes.is_file() else ["in/ref.v"]
+    candidate = ["in/net.v", "in/ref.v.boxes"] if boxes.is_file() else ["in/net.v"]
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"  - [{', '.join(quote(path) for path in golden)}]",
+        f"  - [{', '.join(quote(path) for path in candidate)}]",
         f"verilog_design1_top: {quote(top)}",
         f"verilog_design2_top: {quote(top)}",
         f"liberty_files: [{', '.join(quote(lib) for lib in libs)}]",
-        "mode: replace",
+        # two netlists of the flow keep every register: compared one to one, from the first frame
+        "registers: paired" if paired else "mode: replace",
         f"golden_x: {golden_x}",
-        "coarse_cells: true",
+        # the reference of gatesyn ref holds word cells; a netlist of the flow holds library cells only
+        "coarse_cells: false" if paired else "coarse_cells: true",
         f"clock: [{', '.join(quote(clock) for clock in clocks)}]",
-        # inferred gates are proved as the enables they replace
-        "clock_gates: as_enables",
+        # inferred gates are proved as the enables they replace; two netlists of the flow hold the same gates
+        "clock_gates: as_cells" if paired else "clock_gates: as_enables",
     ]
+    # the layout copies a clock gate for the SRAMs' early clock branch
+    if paired:
+        lines.append("cloned_gates: allow")
     # with more than one clock the pulse rule cannot hold, so glitches and crossings go unchecked here
     if len(clocks) > 1:
         lines.append("control_rule: off")
@@ -177,6 +203,7 @@ def main():
     lines += [
         f"budget_wall_s: {args.budget}",
         f"threads: {args.threads}",
+        f"budget_rss_gb: {args.mem}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
@@ -184,9 +211,13 @@ def main():
 
     # proof
     status = run(["eqcheck", "--config", "job.yaml"], work / "run.log", cwd=work, timeout=args.budget + 600)
-    verdict = [line for line in (work / "run.log").read_text(errors="replace").splitlines() if "Verdict:" in line]
+    log_lines = (work / "run.log").read_text(errors="replace").splitlines()
+    verdict = [line for line in log_lines if "Verdict:" in line]
     print(verdict[-1].split("[eqcheck] ", 1)[-1] if verdict else f"no verdict (log in {work / 'run.log'})")
     if status != 0:
+        for line in log_lines:
+            if "diagnosis:" in line:
+                print(line.split("[eqcheck] ", 1)[-1])
         fail(f"eqcheck ended with exit {status} (job and logs in {work})")
     print("equiv: PASS")
 
