@@ -59,27 +59,38 @@ scan-shift-fault: $(LAYOUT_NETLIST)
 	grep -Eq '^chain [0-9]+: cycle [0-9]+ gave' $(FAULT_DIR)/scan_shift.txt
 	@echo "expected failure seen"
 
-# equivalence with the rtl
+# equivalence with the rtl, in two proofs: the placed netlist (scan stitched) against the RTL, and
+# the last netlist of the flow against the placed one, register by register; after placement the
+# flow adds buffers, resizes, copies the SRAMs' clock gate and adds diodes, but keeps every register
 EQUIV_NETLIST ?= $(or $(LAYOUT_NETLIST),$(SYNTH_NETLIST))
+EQUIV_PLACED ?= $(CHECKS_DIR)/4_place.v
 EQUIV_BUDGET ?= 3600
 # a gate in the register block, whose change a few bus cycles bring out; a gate deep in the
 # decoder can leave the proof without an answer instead
 EQUIV_FAULT_REGISTER ?= u_regs.
 equiv_check = $(PYTHON) tools/equiv.py --work $(EQ_DIR)/$(1) --budget $(EQUIV_BUDGET) \
 	--hints $(SYNTH_DIR)/stages --lib-dir $(LIB_DIR) --netlist $(2)
+equiv_paired = $(PYTHON) tools/equiv.py --work $(EQ_DIR)/$(1) --budget $(EQUIV_BUDGET) \
+	--lib-dir $(LIB_DIR) --golden-netlist $(EQUIV_PLACED) --netlist $(2)
+# both proofs where the netlist comes after placement, the first alone where it is the placed one
+equiv_chain = $(call equiv_check,$(1)_placed,$(EQUIV_PLACED)) && \
+	$(call equiv_paired,$(1)_last,$(2))
 
 .PHONY: equiv equiv-fault
-equiv: $(EQUIV_NETLIST) $(LIB_VIEWS)
-	$(call equiv_check,last,$<)
+equiv: $(EQUIV_NETLIST) $(EQUIV_PLACED) $(LIB_VIEWS)
+	$(call equiv_chain,proof,$<)
 
-equiv-fault: $(EQUIV_NETLIST) $(LIB_VIEWS)
+# the swapped gate stands in the last netlist, so the second proof has to find it; a difference ends
+# that proof as not equivalent, or as no answer where the copied SRAM clock gate is then left without
+# a partner: either way the swapped gate's register has to be named as differing
+equiv-fault: $(EQUIV_NETLIST) $(EQUIV_PLACED) $(LIB_VIEWS)
 	mkdir -p $(FAULT_DIR)
 	$(PYTHON) tests/equiv/swap_gate.py --register '$(EQUIV_FAULT_REGISTER)' $< $(FAULT_DIR)/swapped_gate.v
-	if $(call equiv_check,fault,$(FAULT_DIR)/swapped_gate.v) > $(FAULT_DIR)/equiv.txt; then \
+	if $(call equiv_paired,fault,$(FAULT_DIR)/swapped_gate.v) > $(FAULT_DIR)/equiv.txt; then \
 	    cat $(FAULT_DIR)/equiv.txt; echo "error: equivalence passed a swapped gate"; exit 1; \
 	fi
 	cat $(FAULT_DIR)/equiv.txt
-	grep -q 'NOT-EQUIVALENT' $(FAULT_DIR)/equiv.txt
+	grep -Eq 'NOT.EQUIVALENT|points that differ.*$(EQUIV_FAULT_REGISTER)' $(FAULT_DIR)/equiv.txt
 	@echo "expected failure seen"
 
 # every own check on its bad input, one at a time
@@ -96,7 +107,6 @@ check-cells-layout:
 
 # continuous integration
 # steps run one after another in fresh make calls, so that each sees the files of the one before
-# equiv-fault is left to checks-fault, since a refuted proof of the full netlist takes about 12 minutes
 # the stages after placement join once their rules are part of the build
 BACK_END_RULES = $(filter flow/flow_back.mk,$(MAKEFILE_LIST))
 CI_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route)
@@ -126,8 +136,8 @@ ci:
 	$(call ci_step,cell-list check of the layout,$(MAKE) check-cells-layout)
 	$(call ci_step,x check,$(MAKE) xcheck)
 	$(call ci_step,scan shift,$(MAKE) scan-shift)
-	$(call ci_step,equivalence,$(MAKE) equiv || grep -q "^equivalence[[:space:]]" $(PENDING_FILE))
-	$(call ci_step,own checks on bad inputs,$(MAKE) xcheck-fault && $(MAKE) scan-shift-fault)
+	$(call ci_step,equivalence,$(MAKE) equiv)
+	$(call ci_step,own checks on bad inputs,$(MAKE) xcheck-fault && $(MAKE) scan-shift-fault && $(MAKE) equiv-fault)
 	@echo "ci: every step passed"
 	@cat $(CI_TIMES)
 
