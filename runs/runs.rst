@@ -97,3 +97,13 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - 0
      - 3,545,000
      - signoff_runs.rst
+   * - rt-8
+     - 5e1d5b1
+     - make signoff from an empty build folder, GDS, sign-off so-5
+     - +0.26 (flow), +0.40 (sign-off)
+     - 0
+     - +0.06 (flow), +0.077 (sign-off)
+     - 0
+     - 0
+     - 3,545,000
+     - signoff_runs.rst

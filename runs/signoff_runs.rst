@@ -83,3 +83,48 @@ so-4: layout rt-7, the checks that so-3 left
   PASS  rtl          7 of 7 items passed, 3319 s
 
 The rtl check rests 2,694 of its 83,913 compare points (row-buffer SRAM data inputs) on 20,000 random cycles, as its note says. goals and record ended with an error, because a partial run measures neither the die area nor the bench figure and no runs/signoff.csv has been recorded yet. A whole run with --record is the next step.
+
+so-5: make signoff at commit 5e1d5b1, layout rt-8
+=================================================
+
+``make signoff`` from an empty build folder: the restricted views, synthesis, every layout stage with its ECO round, the GDS merge, then ``signoff run signoff/pjd.toml -j 6 --record`` and the own checks. The layout inputs are those of rt-7 (commit 34d7e07), and the rebuilt layout, rt-8, gives the same figures at every stage (flow slack +0.26 ns setup at the slow corner, +0.06 ns hold at the fast one). The flow took 12 minutes and sign-off about 2 hours 10 minutes (its last check, rtl, ended at 7,726 s); the highest memory use sampled during the run was 32 GB of the machine's 47 GB, with six jobs. Verdict and excerpts:
+
+::
+
+  PASS  bench        16 of 16 items passed, 72 s
+  PASS  coverage     3 of 3 items passed, 513 s
+  PASS  electrical   19 of 19 items passed, 1127 s
+  PASS  slack        36 of 36 items passed, 1140 s
+  PASS  power        4 of 4 items passed, 2156 s
+  PASS  ir           2 of 2 items passed, 3742 s
+  PASS  drc          3 of 3 items passed, 3794 s
+  PASS  mutants      2 of 2 items passed, 5530 s
+  PASS  routing      6 of 6 items passed, 5839 s
+  PASS  rtl          7 of 7 items passed, 7726 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pjd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack by mode and corner (ns, from the timing check's tables):
+
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+mode   setup slow  setup typ   setup fast  hold slow   hold typ    hold fast
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+func   +0.401      +2.145      +2.717      +0.242      +0.134      +0.077
+shift  +23.719     +25.359     +26.257     +0.242      +0.134      +0.077
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+
+Other figures: static drop 0.076% on VDD and 0.089% on VSS (1.06 mV worst), fed at the TopMetal1 pin shapes; 146.0 mW on the workload at the typical corner (120.3 internal, 25.7 switching, 0.05 leakage); line coverage 95.5% and branch coverage 95.0%; mutants 28 of 30 (all) and 17 of 20 (control). Notes that the run printed and that limit what it says:
+
+- drc: the kit's extra rules were not run (``decks.extra_rules = false``, allowed above 10,000 cells), density was not checked, and the SRAMs are black boxes.
+- rtl: 2,701 of its 83,913 compare points (row-buffer SRAM data inputs) rest on 20,000 random cycles, not on a proof; scan_en and test_mode held at 0, scan outputs not compared. The project's own equivalence proof, below, covers the whole routed netlist.
+- bench: the twelve runs took 43 s together under the run's load, over the 40 s aimed at.
+- power: activity from a simulation without cell delays, so glitch power is left out.
+- routing: the router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing.
+
+Own checks of the same target, all passed: floorplan and scan targets, cell list of the routed design (0 instances outside the approved list), four-state reset check, scan shift through the eight chains, and equivalence. Run afterwards on the same layout: hold buffers 1,570 (14,401 um2, 0.397% of the cell area); clocks at the slow corner with extracted wires, core_clk insertion 2.363 ns (spread 0.292), ctl_clk 2.288 ns (spread 0.019), ctl_clk against core_clk -0.074 ns, SRAM clock pins 0.918 to 0.980 ns early; at the fast corner -0.099 ns between the trees and 0.451 to 0.488 ns early.
+
+Equivalence of the routed netlist
+---------------------------------
+
+The direct proof of the routed netlist against the RTL had ended with no answer at its one-hour budget (rt-7). The proof is now made in two steps: the placed netlist, with the scan chains stitched, against the RTL, with registers matched freely and guided by synthesis's hints (2.5 minutes), and the routed netlist against the placed one, register by register (30 s). After placement the flow adds buffers, resizes cells, adds diodes and copies the SRAMs' clock gate for the early branch; the second proof allows that copy, and lets off four diodes that only load a net. The first attempt of the second step, without allowing the copy, ended with no answer on the copied gate ``u_be_gate.u_cell_sram``. The swapped-gate fault (an AND gate turned into an OR before a register of the register block) is found by the second step, which names ``u_regs.bresp_q[0]`` as differing; it ends with no answer rather than not equivalent, because the copied gate then has no partner, so the fault check accepts either verdict provided the register is named. The settings and the checker's verdict lines are in tools/.
