@@ -118,7 +118,7 @@ Other figures: static drop 0.076% on VDD and 0.089% on VSS (1.06 mV worst), fed 
 
 - drc: the kit's extra rules were not run (``decks.extra_rules = false``, allowed above 10,000 cells), density was not checked, and the SRAMs are black boxes.
 - rtl: 2,701 of its 83,913 compare points (row-buffer SRAM data inputs) rest on 20,000 random cycles, not on a proof; scan_en and test_mode held at 0, scan outputs not compared. The project's own equivalence proof, below, covers the whole routed netlist.
-- bench: the twelve runs took 43 s together under the run's load, over the 40 s aimed at.
+- bench: the twelve runs took 43 s together under the run's load, over the 40 s aimed at; alone, one at a time, they took 46 s (``signoff run --only bench -j 1`` afterwards). This is a miss of the bench's target, listed in the README.
 - power: activity from a simulation without cell delays, so glitch power is left out.
 - routing: the router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing.
 
@@ -128,3 +128,22 @@ Equivalence of the routed netlist
 ---------------------------------
 
 The direct proof of the routed netlist against the RTL had ended with no answer at its one-hour budget (rt-7). The proof is now made in two steps: the placed netlist, with the scan chains stitched, against the RTL, with registers matched freely and guided by synthesis's hints (2.5 minutes), and the routed netlist against the placed one, register by register (30 s). After placement the flow adds buffers, resizes cells, adds diodes and copies the SRAMs' clock gate for the early branch; the second proof allows that copy, and lets off four diodes that only load a net. The first attempt of the second step, without allowing the copy, ended with no answer on the copied gate ``u_be_gate.u_cell_sram``. The swapped-gate fault (an AND gate turned into an OR before a register of the register block) is found by the second step, which names ``u_regs.bresp_q[0]`` as differing; it ends with no answer rather than not equivalent, because the copied gate then has no partner, so the fault check accepts either verdict provided the register is named. The settings and the checker's verdict lines are in tools/.
+
+CI after so-5
+=============
+
+``.ci/run`` from a fresh clone with an empty environment and no home folder, at commit 07a9c63 (model tests mended): passed in 35 min 48 s. Steps, from the CI's own times file:
+
+::
+
+  sign-off front end                      782 s  passed
+  model tests                              28 s  passed
+  flow synth                               74 s  passed
+  flow place                               70 s  passed
+  flow cts                                296 s  passed
+  flow route                              331 s  passed
+  sign-off early on the placed DEF        250 s  passed
+  equivalence                             190 s  passed
+  own checks on bad inputs                 63 s  passed
+
+The first attempt, at commit dabe40a, stopped at the model tests: one still asked for eight workload scans after the workload had become the four-scan script, and the libjpeg comparison met refine_al, which libjpeg refuses, and stuffed_far, which misses the comparison's bar (see the README).
