@@ -55,4 +55,4 @@ max = 64.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000.0
+max = 6950000.0
