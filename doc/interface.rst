@@ -65,6 +65,8 @@ two lanes requesting the read master together       urgent first, then the heade
 a lane and the header unit requesting together      the header unit first, unless the lane's request is urgent
 ==================================================  ======================================================
 
+The header unit reads the file only between a START and the first lane load of that command, and a START is taken only after the previous command has ended with the read master idle. No lane request, urgent or not, is pending while the header unit reads, so the last row of the table, and the header unit's place in the row before it, cannot be seen at the ports. The order is given so that the arbiter is fully specified.
+
 Every RW register resets to 0 with ctl_rst_n. STATUS and INFO reflect the core: a reset of ctl alone leaves STATUS.INDEXED and INFO as they were, and STATUS.BUSY stays set while a command that started before the reset runs to its end. A reset of core alone clears BUSY and INDEXED, and raises no event.
 
 STATUS.BUSY rises in the ctl cycle after the START is accepted and falls when the command's end event is seen. STATUS.ERROR is cleared by a START and set at the error event. STATUS.INDEXED is set at the end of an INDEX without error, and cleared by a START with INDEX, by any error and by a core reset.
