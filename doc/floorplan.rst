@@ -39,7 +39,7 @@ die area (limit 7.0 mm2)              6.922 mm2       7.00 mm2
 lane U width (core less two shelves)  1,641 um
 ====================================  ==============  ==============
 
-The ceiling column is the largest cell area that keeps the die within 7.0 mm2. The floorplan script stops with an error when the die passes that limit, when the core is narrower than two shelves, or when the east shelf leaves less than two channel heights for the hubs.
+The ceiling column is the largest cell area that keeps the die within 7.0 mm2, the limit before the outline was frozen. The frozen outline holds the die to 6.95 mm2 (6.949 mm2 from the frozen netlist), and the floorplan script stops with an error when the die passes that limit, when the core is narrower than two shelves, or when the east shelf leaves less than two channel heights for the hubs.
 
 Shelves and channels
 ====================
@@ -114,7 +114,7 @@ Checks
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on ``4_place.def``, with ``1_floorplan.def`` and ``flow/settings.tcl``. It holds the layout to the following and exits with 1 on any failure:
 
-- utilization at the floorplan within one point of 66%, a 3:2 die within 1%, and a die of 7.0 mm2 at most
+- utilization at the floorplan within one point of 66%, a 3:2 die within 1%, and a die of 6.95 mm2 at most (the frozen outline)
 - every instance placed, one checkpoint SRAM a lane, 4 row buffer and 1 table SRAM found by name, each in R0 or MX in its slot of the shelf pattern above
 - halos of 10 um or more on every macro, no row and no cell inside a halo, and one channel mouth blockage on each side of every channel
 - every pin on its edge and span, on Metal2 to Metal5 (supply pins on TopMetal1)

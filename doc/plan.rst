@@ -259,7 +259,7 @@ scan ports (shift, 40 ns)     30% of the period outside                         
 hold uncertainty              both corners                                      0.05 ns
 hold buffers                  2% of standard-cell area                          about 70,000 um2
 static drop                   3% of 1.20 V at the typical corner                36 mV a rail
-outline                       cells with scan flops and macros at 66%           at most 7.0 mm2
+outline                       cells with scan flops and macros at 66%           at most 6.95 mm2, frozen
 ============================  ================================================  ==================
 
 Port budgets count from the mean clock arrival at the port registers. Every AXI and AXI4-Lite port is driven by or captured in a register, and the placer keeps those registers near their pins.

@@ -36,7 +36,7 @@ set scan_flop_extra_um2 15.0
 # die margins, whole numbers of sites and rows, so that tracks and rows stay in step
 set core_margin_x 3.84
 set core_margin_y 3.78
-set die_area_limit_um2 7.0e6
+set die_area_limit_um2 6.95e6
 
 # macro shelves
 set checkpoint_master RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -174,7 +174,7 @@ def check_utilization(report, floorplan, masters, settings):
     report.check(abs(die_width / die_height / aspect - 1) <= 0.01, "outline",
                  f"{die_width:.2f} x {die_height:.2f} um, aspect {die_width / die_height:.3f}, target {aspect}")
     report.check(die_width * die_height <= float(settings["die_area_limit_um2"]), "die area",
-                 f"{die_width * die_height / 1e6:.3f} mm2, limit {float(settings['die_area_limit_um2']) / 1e6:.1f} mm2")
+                 f"{die_width * die_height / 1e6:.3f} mm2, limit {float(settings['die_area_limit_um2']) / 1e6:.3f} mm2")
 
 
 def shelf_slots(design, masters, settings, report):
