@@ -2,7 +2,7 @@
 Floorplan
 =========
 
-Cuesta-PJD is laid out as a 3:2 rectangle with its nine SRAMs along the west and east edges. The four checkpoint SRAMs and the four row buffer SRAMs stand in two shelves of four, the quantization table SRAM sits on top of the east shelf, the four parse lanes fill the U between the shelves, and the two hubs lie above the shelves. The floorplan script derives every size from the synthesized netlist and places every macro, pin and keep-out by query, relative to the outline, so the same script serves each new netlist.
+Cuesta-PJD is laid out as a 3:2 rectangle with its nine SRAMs along the west and east edges. The four checkpoint SRAMs and the four row buffer SRAMs stand in two shelves of four, the quantization table SRAM sits on top of the east shelf, the four parse lanes fill the U between the shelves, and the front end and the back end lie above the shelves, next to the AXI4 pins on the north edge. The floorplan script derives every size from the synthesized netlist and places every macro, pin and keep-out by query, relative to the outline, so the same script serves each new netlist.
 
 The flow runs in four stages, each reading the database of the one before from ``build/pnr`` and writing its own:
 
@@ -50,19 +50,38 @@ Each shelf is stacked from the south edge of the core, in four slots. The macros
 slot  orientation  west  east  south edge above the core's (um)
 ====  ===========  ====  ====  ==================================
 0     MX (north)   CK1   CK2   0
-1     R0 (south)   CK0   CK3   283.50, channel of 92.16 um below
-2     MX (north)   RB1   RB2   474.84
-3     R0 (south)   RB0   RB3   759.78, channel of 93.60 um below
+1     R0 (south)   CK0   CK3   302.40, channel of 111.06 um below
+2     MX (north)   RB1   RB2   493.74
+3     R0 (south)   RB0   RB3   797.58, channel of 112.50 um below
 ====  ===========  ====  ====  ==================================
 
-CK k is the checkpoint SRAM of lane k and RB j the row buffer SRAM j. The row buffer is at the top, near lanes L0 and L3, and each lane's SRAM faces its own part of the U (L0 and L1 down the west column, L2 and L3 up the east column). The settings derive the shelf lists from the lane count. The west shelf sits on the core's west edge, and the east shelf ends within one site of the core's east edge. The 64x64 table SRAM stands in MX on top of slot 3 of the east shelf, back to back with RB3, with its pins facing the north-east hub. The shelves are 951.12 um tall, 1,015.48 um with the table SRAM, which leaves about 1,190 um above them for the hubs.
+CK k is the checkpoint SRAM of lane k and RB j the row buffer SRAM j. The row buffer is at the top, near lanes L0 and L3, and each lane's SRAM faces its own part of the U (L0 and L1 down the west column, L2 and L3 up the east column). The settings derive the shelf lists from the lane count. The west shelf sits on the core's west edge, and the east shelf ends within one site of the core's east edge. The 64x64 table SRAM stands in MX on top of slot 3 of the east shelf, back to back with RB3, with its pins facing the north-east hub. The shelves are 988.92 um tall, 1,053.28 um with the table SRAM, which leaves about 1,090 um above them for the hubs (layout run rt-9).
 
-A channel is at least 90 um, and the script rounds the slot above it up to whole rows. The height comes from what a channel must carry. Of the 348 signal pins of a 512x64 SRAM, 141 are live (64 data in, 64 data out, 9 address, 3 enables and the clock) and 207 are tied (bit mask, BIST and A_DLY). The wrappers register the live pins next to the macro, which puts about 140 flops per macro, 280 per channel, into the channel: about 17,800 um2 of scan flops against 56,600 um2 of rows between the two 10 um halos, or 31%. The 282 live signals leave the channel horizontally on Metal3 and Metal5, which have 171 tracks each over the 72 um between the halos, so the channel has 342 horizontal tracks for them and the tie and clock nets share what is left.
+A channel is at least 110 um, and the script rounds the slot above it up to whole rows. The height comes from what a channel must carry. Of the 348 signal pins of a 512x64 SRAM, 141 are live (64 data in, 64 data out, 9 address, 3 enables and the clock) and 207 are tied (bit mask, BIST and A_DLY). The wrappers register the live pins next to the macro, which puts about 140 flops per macro, 280 per channel, into the channel, and every tied pin has its own tie cell. The read registers and tie cells are placed by script in the four rows beside each pin edge and fixed there, and the rest of the channel is a hard placement blockage, so no lane logic enters it (layout runs rt-1 to rt-5, where 90 um channels with logic in them failed global routing). The 282 live signals leave the channel horizontally on Metal3 and Metal5, which have 216 tracks each over the 91 um between the halos of a 111 um channel, so the channel has 433 horizontal tracks for them and the clock nets share what is left.
+
+Placement
+=========
+
+The placer is given no fences, and the units settle where their wires pull them. In layout run rt-9 (the README's picture, drawn by ``make doc-picture``, colours each unit's cells):
+
+==============================  ==============================================================
+unit                            area
+==============================  ==============================================================
+lanes L0 and L1                 the west U and the whole height above the west shelf
+lane L2                         a column down the middle of the U and a block at the north-east
+lane L3                         the east U, beside its checkpoint SRAM and the row buffer
+header, arbiter, sequencer      the north middle, below the read pins
+registers and bridge            west of the header, toward the AXI4-Lite pins
+dequantizer                     the east U, between L3 and the table SRAM
+IDCT and write master           the north-east, above the east shelf and below the write pins
+==============================  ==============================================================
+
+The tile chain so runs from L0 and L1 in the west through L2 in the middle to L3 in the east, then into the dequantizer beside the table SRAM and up to the IDCT and the write master.
 
 Keep-outs
 =========
 
-Every macro has a halo of 10 um on all sides, written into the database, and the rows are cut back by the same 10 um. The halo gives the Metal2 pins on the macros' edges room to escape before the first cells. In front of each channel mouth, a placement blockage over the first 100 um of the lane area and the height of the channel holds the cell density to 40%, so that lane logic does not crowd the wires that leave the channel.
+Every macro has a halo of 10 um on all sides, written into the database, and the rows are cut back by the same 10 um. The halo gives the Metal2 pins on the macros' edges room to escape before the first cells. Inside each channel, beyond the rows of read registers and tie cells, a blockage allows no cells. In front of each channel mouth, a placement blockage over the first 100 um of the lane area and the height of the channel holds the cell density to 40%, so that lane logic does not crowd the wires that leave the channel.
 
 Pins
 ====

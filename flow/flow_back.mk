@@ -1,7 +1,6 @@
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-OPENROAD ?= openroad
 LAYOUT_LEFS := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 BACK_SCRIPTS := flow/settings.tcl flow/stage_checks.tcl flow/clock_trim.tcl
 
@@ -68,10 +67,13 @@ check-gds-merge-fault: $(SC_LEF)
 	grep -q "no LEF gives sg13g2_dlygate4sd3_1" $(BUILD)/gds_merge_fault.txt
 	@echo "expected failure seen"
 
-# picture
-$(PNR_DIR)/layout.png: $(PNR_DIR)/8_eco.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ TECH_LEF=$(TECH_LEF) CELL_LEF=$(SC_LEF) \
-	    MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
+# picture of the units, SRAMs and pins, named after the layout run
+LAYOUT_RUN ?= rt-9
+layout_picture = $(PYTHON) scripts/layout_picture.py --def $(PNR_DIR)/8_eco.def --lef $(SC_LEF) $(MACRO_LEFS) \
+	--run $(LAYOUT_RUN) --out
+
+$(PNR_DIR)/layout.png: $(PNR_DIR)/8_eco.def $(SC_LEF) scripts/layout_picture.py
+	$(layout_picture) 1600:$@
 
 # clocks at both corners, one a session
 CLOCK_DB ?= $(PNR_DIR)/8_eco.odb
@@ -129,12 +131,10 @@ check-flow-gate-fault:
 	grep -q "^pending .*slack:hold/func/fast" $(BUILD)/flow_gate_fault.txt
 	@echo "expected failure seen"
 
-# the README's picture, small and in 64 colours
+# the README's picture at its shown width and a large copy, both in 64 colours
 .PHONY: doc-picture
-doc-picture: $(PNR_DIR)/8_eco.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(PNR_DIR)/layout_small.png IMAGE_WIDTH=480 TECH_LEF=$(TECH_LEF) \
-	    CELL_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl
-	$(PYTHON) -c "from PIL import Image; Image.open('$(PNR_DIR)/layout_small.png').convert('RGB').quantize(64).save('doc/layout.png', optimize=True)"
+doc-picture: $(PNR_DIR)/8_eco.def $(SC_LEF) scripts/layout_picture.py
+	$(layout_picture) 480:doc/layout.png 1600:doc/layout_large.png
 
 # hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and the cell-list result
 HANDOFF_DIR := $(BUILD)/handoff
