@@ -2,7 +2,72 @@
 Integration notes
 =================
 
-Cuesta-PJD is delivered as one flat hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF, the constraints by mode and the result of the cell-list check. This document gives what the chip must provide around it.
+Cuesta-PJD is delivered as one flat hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF, the constraints by mode and the result of the cell-list check. This document gives what the chip must provide around it. Figures are from sign-off run so-5 on layout rt-8 (commit 5e1d5b1), or from layout rt-9 (commit 65c4f44), which was rebuilt from the same inputs and gives the same stage figures as rt-8. Each figure names its source.
+
+Outline and layers
+==================
+
+The block is a rectangle of 3,225.12 by 2,154.60 um (6.949 mm2) with its origin at the lower-left corner (0, 0). The core is inset by 3.84 um (8 sites) at the west and east edges and by 3.78 um (1 row) at the south and north edges, so rows and tracks inside the block start on whole sites and rows from the origin.
+
+==========  ================================================  =====================
+layer       use inside the block                              chip over the block
+==========  ================================================  =====================
+Metal1      cell pins and supply rails                        nothing
+Metal2      signal routing, north and south pins              nothing
+Metal3      signal routing, west pins                         nothing
+Metal4      signal routing, SRAM supply columns               nothing
+Metal5      signal routing, supply straps across the SRAMs    nothing
+TopMetal1   supply straps, the block's VDD and VSS pins       vias onto the straps
+TopMetal2   not used                                          routing and supply grid
+==========  ================================================  =====================
+
+The chip may route over the block on TopMetal2 only. The abstract LEF, written from the routed database, obstructs every layer that the block uses (Metal1 to TopMetal1) over the whole outline, so a router that reads it crosses the block on TopMetal2 alone and reaches the signal pins from outside the die edge.
+
+The block contains no metal fill. Its rows hold plain filler cells and no decap cells, because the kit's decap cells break rule M1.b. Neither the kit's density rules nor its extra DRC rules were run on the block, so density inside the outline must be checked, and filled where needed, at the chip level on the merged GDS.
+
+Pins
+====
+
+Every signal pin sits on the die edge. North and south pins are 0.20 by 0.72 um on Metal2 and west pins are 0.72 by 0.20 um on Metal3. The pin placer orders the pins inside each span, so exact positions are taken from the abstract LEF of the delivered layout.
+
+=================================================  =====  =========  ====  ===================================
+ports                                              edge   layer      pins  span (um from the south-west corner)
+=================================================  =====  =========  ====  ===================================
+``m_axi_ar*``, ``m_axi_r*``                        north  Metal2     111   x 20.0 to 1,612.6
+``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``          north  Metal2     113   x 1,612.6 to 3,205.1
+``s_axil_*``, ``irq``, ``ctl_clk``, ``ctl_rst_n``  west   Metal3     101   y 1,002.7 to 2,134.6
+``scan_in*``, ``scan_en``                          south  Metal2     9     x 1,412.6 to 1,592.6
+``core_clk``, ``core_rst_n``                       south  Metal2     2     x 1,597.6 to 1,627.6
+``scan_out*``, ``test_mode``                       south  Metal2     9     x 1,632.6 to 1,812.6
+``VDD``, ``VSS``                                   core   TopMetal1  2     straps over the core (see Supply)
+=================================================  =====  =========  ====  ===================================
+
+The spans are the regions that the floorplan gives the pin placer. The constraints assume that every input is driven as by an ``sg13g2_buf_4`` and that every output drives 20 fF. The port budgets are those of the specification (the Cuesta-PJD specification, Budgets), and count from the mean clock arrival at the port registers, not from the clock pin.
+
+Supply
+======
+
+VDD and VSS are pins on TopMetal1. They are vertical straps 2.2 um wide that run the height of the core, from y = 3.56 to 2,151.04 um. Each net has a strap every 75.6 um, and the two nets alternate 37.8 um apart, starting with VSS centred at x = 17.44 um and VDD at x = 55.24 um. VDD has 42 straps and VSS 43.
+
+The chip's grid crosses the block on TopMetal2 and lands on every strap with TopVia2 wherever it crosses one. Inside the block the straps reach the Metal1 rails through stacked vias and the SRAMs through the Metal5 straps (the Cuesta-PJD floorplan, Power grid). The SRAMs' VDD!, VDDARRAY! and the cells' VDD are one net, as are VSS! and VSS.
+
+Power
+=====
+
+==================================================  ========================================================  =========
+figure                                              value                                                     source
+==================================================  ========================================================  =========
+power on the workload, typical corner (1.20 V)      146.0 mW (120.3 internal, 25.7 switching, 0.05 leakage)   so-5
+static drop inside the block, VDD                   0.076%                                                    so-5
+static drop inside the block, VSS                   0.089% (1.06 mV)                                          so-5
+limit a rail                                        3% of 1.20 V, 36 mV                                       specification
+left to the chip's grid, VDD                        2.92%, 35.0 mV                                            from so-5
+left to the chip's grid, VSS                        2.91%, 34.9 mV                                            from so-5
+==================================================  ========================================================  =========
+
+The workload is the bench's sustained run (a four-scan image at read latency 40, one block every 64 cycles). Its activity comes from a simulation without cell delays, so glitch power is not included. The power corresponds to a mean current of about 122 mA at 1.20 V.
+
+Sign-off computed the static drop at the typical corner's 1.20 V, with every TopMetal1 pin shape held at the supply. The drop of the chip's grid from the bumps to the pins adds to the block's own, so the chip's share of the 3% is the limit less the block's figure, as in the table. The drop along a strap between the chip's vias is not in the block's figure and counts against the chip's share.
 
 Clocks
 ======
@@ -14,14 +79,63 @@ core_clk   8.0 ns    chip clock, 125 MHz
 ctl_clk    16.0 ns   the chip's divider, core_clk divided by two, rising edges aligned with rising edges of core_clk
 =========  ========  =================================================================
 
-The two clocks are synchronous and every path between them is timed. The chip must deliver them with the phase relation above at the block's pins, within the insertion delays given by the block's Liberty. ctl_clk must never be generated inside the AXI4-Lite interconnect from another source. In scan shift both pins carry the tester clock (25 MHz).
+The two clocks are synchronous and every path between them is timed. The chip must deliver them with the phase relation above at the block's pins, within the insertion delays given by the block's Liberty and the phase tolerance below. ctl_clk must never be generated inside the AXI4-Lite interconnect from another source. In scan shift both pins carry the tester clock (25 MHz).
+
+Insertion delay
+---------------
+
+Insertion delay is the mean arrival at the register clock pins, from the clock pin, with extracted wires. It was measured on rt-9 by ``make check-clocks`` (one timer session a corner). The slow corner matches the figures recorded for rt-8 after so-5.
+
+=====================  ====================  ====================
+figure (ns)            slow (1.08 V, 125 C)  fast (1.32 V, -40 C)
+=====================  ====================  ====================
+core_clk insertion     2.363                 1.096
+core_clk range         2.274 to 2.566        1.050 to 1.185
+ctl_clk insertion      2.288                 0.997
+ctl_clk range          2.281 to 2.299        0.985 to 1.003
+ctl_clk less core_clk  -0.074                -0.099
+SRAM clock advance     0.918 to 0.980        0.451 to 0.488
+=====================  ====================  ====================
+
+core_clk reaches 26,798 registers and ctl_clk 251. The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
+
+Phase tolerance
+---------------
+
+The phase error is the time by which the ctl_clk edge at its pin follows the core_clk edge at its pin. A late ctl_clk takes hold slack from the paths launched by core_clk and captured by ctl_clk, and setup slack from the paths launched by ctl_clk and captured by core_clk. An early ctl_clk takes setup slack from the first group and hold slack from the second. The tolerance is the smallest of the slacks that each direction consumes. ``make clock-phase`` computes it with ``scripts/clock_phase.tcl`` on the routed database with its SPEF, in both modes at both corners, and then moves ctl_clk by each bound (``set_clock_latency -source``) to check that the limiting slack comes to zero.
+
+Worst slacks of the register paths between the clocks on rt-9, functional mode (ns):
+
+=======================  =====  ======  ======
+paths                    check  slow    fast
+=======================  =====  ======  ======
+core_clk to ctl_clk      setup  +4.978  +6.507
+core_clk to ctl_clk      hold   +0.473  +0.204
+ctl_clk to core_clk      setup  +3.778  +6.126
+ctl_clk to core_clk      hold   +0.644  +0.171
+ctl_clk late, at most            0.473   0.204
+ctl_clk early, at most           0.644   0.171
+=======================  =====  ======  ======
+
+The limiting lines of the fast corner, from ``make clock-phase`` on rt-9:
+
+::
+
+  phase between ctl_clk and core_clk at fast, pjd_func.sdc, extracted wires
+  core_clk to ctl_clk  hold    +0.204 ns  u_bridge.core_armed_q$_DFF_P_/Q -> u_bridge.busy_q$_DFFE_PN0P_/D
+  ctl_clk  to core_clk hold    +0.171 ns  u_regs.base_y_q[20]$_SDFFE_PP0P_/Q -> u_bridge.base_y_q[20]$_DFFE_PN0P_/D
+  ctl_clk may arrive 0.204 ns late or 0.171 ns early against core_clk
+  ctl_clk moved by +0.204 ns: worst crossing slack +0.000 ns
+  ctl_clk moved by -0.171 ns: worst crossing slack +0.000 ns
+
+The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
 
 Resets
 ======
 
 ``core_rst_n`` resets the engine and must also reset the AXI4 segment (interconnect and memory ports attached to ``m_axi_*``). ``ctl_rst_n`` resets the registers and must also reset the AXI4-Lite segment attached to ``s_axil_*``. AXI does not allow a response to be dropped before its handshake, so the manager of each segment must be reset together with the block's side.
 
-Both inputs may assert at any time. The block samples them into its own synchronizers, so each domain enters and leaves reset on its own clock edges, three cycles after the input changes. Hold each reset low for at least eight cycles of its clock, with the clock running. A reset of one domain alone is allowed at any time and creates no event, as the specification describes under Clocks, resets and modes.
+Both inputs may assert at any time. The block samples them into its own synchronizers, so each domain enters and leaves reset on its own clock edges, three cycles after the input changes. Hold each reset low for at least eight cycles of its clock, with the clock running. A reset of one domain alone is allowed at any time and creates no event, as the specification describes under Clocks, resets and modes. While ``test_mode`` is high the synchronizers are bypassed (see Test).
 
 Interrupt
 =========
@@ -31,7 +145,7 @@ Interrupt
 Memory layout
 =============
 
-The file may start at any 8-byte aligned address. Each plane base must be 64-byte aligned and the plane must hold ``tile_cols * tile_rows * 64`` bytes (see the specification, Output format). The block writes only whole 64-byte blocks, never across a 4 KB boundary.
+The file may start at any 8-byte aligned address. Each plane base must be 64-byte aligned and the plane must hold ``tile_cols * tile_rows * 64`` bytes (see the specification, Output format). The block writes only whole 64-byte blocks, never across a 4 KB boundary. The 128 bytes that follow the file must be readable (see Errata).
 
 Assets for full speed
 =====================
@@ -48,3 +162,72 @@ scan  components  Ss     Se     Ah     Al
 ====  ==========  =====  =====  =====  ==
 
 With libjpeg it can be given to cjpeg as a scan script file (``-scans``). A dense block can code more than 32 symbols in one AC scan, so assets with fine detail at high quality may retire some blocks in more than 64 cycles.
+
+Test
+====
+
+The block is full scan. Every flop is a scan flop, and every clock gate is opened by ``scan_en`` through its test enable. The eight chains were stitched after the first global placement:
+
+=====  ===============  ================  =====  ======================================
+chain  input            output            flops  clocks
+=====  ===============  ================  =====  ======================================
+0      ``scan_in[0]``   ``scan_out[0]``   3,382  251 ctl_clk flops first, then core_clk
+1      ``scan_in[1]``   ``scan_out[1]``   3,382  core_clk
+2      ``scan_in[2]``   ``scan_out[2]``   3,382  core_clk
+3      ``scan_in[3]``   ``scan_out[3]``   3,382  core_clk
+4      ``scan_in[4]``   ``scan_out[4]``   3,382  core_clk
+5      ``scan_in[5]``   ``scan_out[5]``   3,382  core_clk
+6      ``scan_in[6]``   ``scan_out[6]``   3,382  core_clk
+7      ``scan_in[7]``   ``scan_out[7]``   3,375  core_clk
+=====  ===============  ================  =====  ======================================
+
+Lengths are from the stitching report of the rt-9 placement (27,049 flops in all), and rt-8 gave the same range. Chain 0 steps from ctl_clk flops into core_clk flops without a lockup latch, so this step depends on the two clock pins carrying the same edge, within the phase tolerance above.
+
+=============================  ======================================  ================
+input                          shift                                   functional
+=============================  ======================================  ================
+``core_clk``, ``ctl_clk``      the same tester clock, 25 MHz (40 ns)   125 and 62.5 MHz
+``scan_en``                    1                                       0
+``test_mode``                  1                                       0
+``core_rst_n``, ``ctl_rst_n``  1 (held inactive)                       functional
+=============================  ======================================  ================
+
+In shift, the constraints give every data port 12 ns outside, 30% of the 40 ns period, on the clock of the port: ``scan_in[0]`` on ctl_clk, because it feeds the ctl_clk flops at the head of chain 0, and the other scan ports on core_clk. The tester therefore changes ``scan_in[k]`` no earlier than a rising edge and no later than 12 ns after it, and strobes ``scan_out[k]`` from 28 ns after an edge up to the next edge. As for every port, these times count from the mean clock arrival at the registers, so the insertion delay comes on top of them at the pins.
+
+``scan_en`` and ``test_mode`` are held constant in each mode's constraints, so sign-off does not time their changes. The layout flow times them as free core_clk inputs with 2.4 ns outside (30% of 8 ns), and rt-9 meets that at both corners. Change them no later than 30% of the tester period after a rising edge, as for the other ports in shift.
+
+``test_mode`` bypasses both reset synchronizers. A multiplexer cell in each synchronizer then passes the raw reset pin to its domain in place of the third stage, so the domain's registers are cleared and released directly and asynchronously by the pin. The synchronizer flops keep running and sit on the chains like any other flop. The tester must hold both reset pins high while it shifts, or the chains are cleared. Change ``test_mode`` only while both reset pins are high and both synchronizers have left reset, so that the multiplexer output does not move. Capture (``scan_en`` low, ``test_mode`` high) is not a mode of its own in the constraints. At the tester's 25 MHz its register paths are covered by the functional mode, except for the paths from the reset pins through the bypass, which no mode times.
+
+The SRAMs' bit mask and BIST ports are tied off in their wrappers, so the block offers no memory test. No test patterns were generated and fault coverage was not measured. The scan shift simulation moves a pattern through all eight chains of the routed netlist.
+
+Errata
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - erratum
+     - effect
+     - workaround
+   * - Reads past a scan and past SRC_LEN
+     - A lane prefetches into a store of eight beats, requests included, and stops asking only when the marker that ends its scan has entered its bit window. By the fetch logic its reads reach at most eight beats past the beat that holds that marker, which for the last scan lies past SRC_LEN (up to 71 bytes past the last byte of the file). The responses to these reads are ignored, errors included, but the reads are issued. The bench does not measure the overrun.
+     - Keep the 128 bytes (16 beats) after the end of the file, which cover that bound with margin, in memory that can be read without side effects and that answers every read.
+   * - Slow first blocks of a DECODE alone
+     - A DECODE alone seeks each lane to its checkpoint at the first tile, so at read latencies above 20 core cycles its first tiles can take more than 64 cycles. An INDEX, alone or with a DECODE, seeks as soon as the tables are loaded and keeps 64 cycles a block at read latency 40.
+     - Where the whole image is wanted, write INDEX and DECODE together (CMD = 0x3). For a window, accept the slower first tiles.
+   * - Extra passes for more scans than lanes
+     - With S scans each component row takes ceil(S/4) passes of the lanes, about 64 cycles a block for each pass. libjpeg's default ten-scan colour script decodes at 200 to 260 cycles a block in the bench, 16 scans at about 370.
+     - Encode assets that need full speed with the four-scan script of Assets for full speed.
+
+Not analysed
+============
+
+- The kit's extra DRC rules and its density rules were not run, and the block has no metal fill. DRC treated the SRAMs as black boxes.
+- The router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing.
+- The drop of the chip's grid from the bumps to the TopMetal1 pins, dynamic drop and the current density of the straps were not analysed.
+- Power leaves out glitch power, since its activity comes from a simulation without cell delays.
+- Sign-off's RTL-to-netlist check rests 2,701 of its 83,913 compare points (row-buffer SRAM data inputs) on 20,000 random cycles. Both that check and the project's own proof of the routed netlist hold ``scan_en`` and ``test_mode`` at 0, so no equivalence check covers the scan paths or the reset bypass. The scan shift simulation shifts through the chains with the resets held inactive.
+- Sign-off does not time changes of ``scan_en`` and ``test_mode``, capture with ``test_mode`` high, or the paths from the reset pins through the bypass.
+- The phase tolerance was computed at the slow and fast corners only, the two corners that the flow's timer sessions define.
+- The bound on reads past the file rests on the fetch logic and was not measured in simulation.

@@ -147,3 +147,17 @@ handoff: $(PNR_DIR)/pjd.gds $(PNR_DIR)/8_eco.odb flow/handoff.tcl
 	cp $(PNR_DIR)/pjd.gds $(PNR_DIR)/8_eco.spef $(PNR_DIR)/8_eco.v $(HANDOFF_DIR)/
 	cp constraints/pjd_func.sdc constraints/pjd_shift.sdc $(HANDOFF_DIR)/
 	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(PNR_DIR)/8_eco.def | tee $(HANDOFF_DIR)/cell_list_check.txt
+
+# phase between ctl_clk and core_clk that the crossing tolerates, in both modes at both corners
+clock_phase = $(pnr_env) SDC_FILE=constraints/pjd_$(1).sdc CLOCK_DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) CORNER=$(2) \
+	PHASE_REPORT=$(3) $(router_run) -log $(3:.txt=.log) scripts/clock_phase.tcl
+
+.PHONY: clock-phase
+clock-phase: $(CLOCK_DB) $(CLOCK_SPEF)
+	mkdir -p $(PNR_DIR)/reports
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        $(call clock_phase,$$mode,$$corner,$(PNR_DIR)/reports/phase_$${mode}_$$corner.txt); \
+	        cat $(PNR_DIR)/reports/phase_$${mode}_$$corner.txt; \
+	    done; \
+	done
