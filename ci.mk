@@ -68,9 +68,10 @@ EQUIV_BUDGET ?= 3600
 # a gate in the register block, whose change a few bus cycles bring out; a gate deep in the
 # decoder can leave the proof without an answer instead
 EQUIV_FAULT_REGISTER ?= u_regs.
-equiv_check = $(PYTHON) tools/equiv.py --work $(EQ_DIR)/$(1) --budget $(EQUIV_BUDGET) \
+EQUIV_THREADS ?= 4
+equiv_check = $(PYTHON) tools/equiv.py --work $(EQ_DIR)/$(1) --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) \
 	--hints $(SYNTH_DIR)/stages --lib-dir $(LIB_DIR) --netlist $(2)
-equiv_paired = $(PYTHON) tools/equiv.py --work $(EQ_DIR)/$(1) --budget $(EQUIV_BUDGET) \
+equiv_paired = $(PYTHON) tools/equiv.py --work $(EQ_DIR)/$(1) --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) \
 	--lib-dir $(LIB_DIR) --golden-netlist $(EQUIV_PLACED) --netlist $(2)
 # both proofs where the netlist comes after placement, the first alone where it is the placed one
 equiv_chain = $(call equiv_check,$(1)_placed,$(EQUIV_PLACED)) && \
@@ -106,45 +107,42 @@ check-cells-layout:
 	$(MAKE) check-cells CHECK_CELLS_INPUT=$(LAYOUT_DEF)
 
 # continuous integration
-# steps run one after another in fresh make calls, so that each sees the files of the one before
-# the stages after placement join once their rules are part of the build
-BACK_END_RULES = $(filter flow/flow_back.mk,$(MAKEFILE_LIST))
-CI_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route)
-CI_TIMES := $(BUILD)/ci/times.txt
-comma := ,
-define newline
-
-
-endef
-define ci_step
-	@echo "ci: $(1)"
-	@start=$$(date +%s); status=0; $(2) || status=$$?; \
-	    printf '%-36s %6d s  %s\n' "$(1)" $$(( $$(date +%s) - start )) \
-	        $$([ $$status -eq 0 ] && echo passed || echo FAILED) | tee -a $(CI_TIMES); \
-	    exit $$status
-endef
+# steps run side by side where their inputs allow, on at most 15 cores: the front end takes 6
+# throughout, beside synthesis (8) and the model tests, then beside the router (4), the early
+# sign-off (2) and checks of 2 cores each
+CI_DIR := $(BUILD)/ci
+CI_FRONT_END_JOBS ?= 6
+CI_EARLY_JOBS ?= 2
+CI_CHECK_CPUS ?= 2
 
 .PHONY: ci
 ci:
-	@mkdir -p $(dir $(CI_TIMES)) && : > $(CI_TIMES)
-	$(call ci_step,sign-off front end,signoff run signoff/pjd.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
-	$(call ci_step,model tests,$(PYTHON) -m pytest -q model)
-	$(call ci_step,cell-list check on bad inputs,$(MAKE) check-cells-fault)
-	$(foreach step,$(CI_FLOW),$(call ci_step,flow $(step),$(MAKE) $(step))$(newline))
-	$(call ci_step,sign-off early on the placed DEF,signoff run signoff/pjd.toml --early $(PLACED_DEF))
-	$(call ci_step,floorplan check,$(MAKE) check-floorplan)
-	$(call ci_step,cell-list check of the layout,$(MAKE) check-cells-layout)
-	$(call ci_step,x check,$(MAKE) xcheck)
-	$(call ci_step,scan shift,$(MAKE) scan-shift)
-	$(call ci_step,equivalence,$(MAKE) equiv)
-	$(call ci_step,own checks on bad inputs,$(MAKE) xcheck-fault && $(MAKE) scan-shift-fault && $(MAKE) equiv-fault)
-	@echo "ci: every step passed"
-	@cat $(CI_TIMES)
+	@CI_DIR=$(CI_DIR) FRONT_END_JOBS=$(CI_FRONT_END_JOBS) EARLY_JOBS=$(CI_EARLY_JOBS) CHECK_CPUS=$(CI_CHECK_CPUS) \
+	    PLACED_DEF=$(PLACED_DEF) PYTHON=$(PYTHON) scripts/ci_steps.sh
+
+# the two proofs of equiv apart, so that the first can start once placement is done
+.PHONY: equiv-placed equiv-last layout-netlists
+equiv-placed: $(EQUIV_PLACED) $(LIB_VIEWS)
+	$(call equiv_check,proof_placed,$(EQUIV_PLACED))
+
+equiv-last: $(EQUIV_NETLIST) $(EQUIV_PLACED) $(LIB_VIEWS)
+	$(call equiv_paired,proof_last,$<)
+
+# built once, before the checks that read them start side by side
+layout-netlists: $(LAYOUT_NETLIST) $(EQUIV_PLACED)
+	@$(no_layout)
 
 # full sign-off
 # starts from a clean flow, and can run in the background: make signoff > build/signoff.log 2>&1 &
 # the own checks run even where sign-off fails, and the target fails if any of them did
 # the run writes its figures to runs/signoff.csv (--record)
+# steps run one after another in fresh make calls, so that each sees the files of the one before
+# the stages after placement join once their rules are part of the build
+BACK_END_RULES = $(filter flow/flow_back.mk,$(MAKEFILE_LIST))
+define newline
+
+
+endef
 SIGNOFF_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route finish eco gds)
 # a whole run of this size holds about 17 GB itself, so its jobs are kept few
 SIGNOFF_JOBS ?= 6
