@@ -146,7 +146,12 @@ endef
 SIGNOFF_FLOW ?= lib synth floorplan place $(if $(BACK_END_RULES),cts route finish eco gds)
 # a whole run of this size holds about 17 GB itself, so its jobs are kept few
 SIGNOFF_JOBS ?= 6
-SIGNOFF_CHECKS := check-floorplan check-cells-layout xcheck scan-shift equiv
+SIGNOFF_CHECKS := check-floorplan check-cells-layout check-clocks check-hold-buffers xcheck scan-shift equiv
+# each own check once more on its bad input
+SIGNOFF_FAULTS := check-cells-fault check-floorplan-fault check-clocks-fault check-hold-buffers-fault \
+	check-flow-gate-fault check-gds-merge-fault xcheck-fault scan-shift-fault equiv-fault
+# a release runs at the release bars: make signoff SIGNOFF_RELEASE=1
+SIGNOFF_ARGS := --record $(if $(SIGNOFF_RELEASE),--release)
 
 .PHONY: signoff
 signoff:
@@ -154,8 +159,8 @@ signoff:
 	rm -f $(SYNTH_DIR)/*.*
 	$(foreach step,$(SIGNOFF_FLOW),$(MAKE) $(step)$(newline))
 	status=0; \
-	signoff run signoff/pjd.toml -j $(SIGNOFF_JOBS) --record < /dev/null || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
+	signoff run signoff/pjd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) < /dev/null || status=1; \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_FAULTS); do \
 	    $(MAKE) $$check || { echo "error: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
