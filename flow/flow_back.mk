@@ -137,16 +137,78 @@ doc-picture: $(PNR_DIR)/8_eco.def $(SC_LEF) scripts/layout_picture.py
 	$(layout_picture) 480:doc/layout.png 1600:doc/layout_large.png
 
 # hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and the cell-list result
+# the SDC is written for each mode and corner, since its port budgets follow the clock tree at that corner
 HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(PNR_DIR)/pjd.gds $(PNR_DIR)/8_eco.odb flow/handoff.tcl
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	    $(pnr_env) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$$corner $(router_run) -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl || exit 1; \
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+handoff_run = $(pnr_env) HANDOFF_DIR=$(HANDOFF_DIR) $(1) $(router_run) -log $(2).log $(3)
+check_handoff_lef = $(PYTHON) scripts/check_handoff_lef.py --def $(PNR_DIR)/8_eco.def --views $(LAYOUT_LEFS) --lef
+
+.PHONY: handoff check-handoff check-handoff-fault
+
+handoff: $(PNR_DIR)/pjd.gds $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def $(PNR_DIR)/8_eco.spef $(PNR_DIR)/8_eco.v \
+		flow/handoff.tcl scripts/handoff_sdc.tcl scripts/check_cells.py $(APPROVED)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/work
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        $(call handoff_run,CORNER=$$corner MODE=$$mode SDC_FILE=constraints/pjd_$$mode.sdc,$(HANDOFF_DIR)/work/sdc_$${mode}_$$corner, \
+	            scripts/handoff_sdc.tcl) || exit 1; \
+	    done; \
+	    $(call handoff_run,CORNER=$$corner,$(HANDOFF_DIR)/work/views_$$corner,flow/handoff.tcl) || exit 1; \
 	done
-	cp $(PNR_DIR)/pjd.gds $(PNR_DIR)/8_eco.spef $(PNR_DIR)/8_eco.v $(HANDOFF_DIR)/
-	cp constraints/pjd_func.sdc constraints/pjd_shift.sdc $(HANDOFF_DIR)/
+	cp $(PNR_DIR)/pjd.gds $(HANDOFF_DIR)/pjd.gds
+	cp $(PNR_DIR)/8_eco.v $(HANDOFF_DIR)/pjd.v
+	cp $(PNR_DIR)/8_eco.spef $(HANDOFF_DIR)/pjd.spef
 	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(PNR_DIR)/8_eco.def | tee $(HANDOFF_DIR)/cell_list_check.txt
+	cd $(HANDOFF_DIR) && sha256sum pjd.* pjd_*.lib pjd_*.sdc cell_list_check.txt > manifest.txt
+
+# each view read back as integration reads it
+handoff_timing = $(call handoff_run,CORNER=$(1) HANDOFF_JOB=$(2) FIGURES=$(HANDOFF_CHECKS)/$(3).tsv $(4),$(HANDOFF_CHECKS)/$(3), \
+	scripts/handoff_timing.tcl)
+
+check-handoff: $(HANDOFF_DIR)/manifest.txt scripts/check_handoff_lef.py scripts/check_handoff_timing.py \
+		scripts/handoff_timing.tcl scripts/clock_report.tcl
+	rm -rf $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF_CHECKS)
+	cd $(HANDOFF_DIR) && sha256sum --check --quiet manifest.txt
+	status=0; \
+	$(check_handoff_lef) $(HANDOFF_DIR)/pjd.lef | tee $(HANDOFF_CHECKS)/lef.txt || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        for constraints in original delivered; do \
+	            $(call handoff_timing,$$corner,block,block_$${mode}_$${corner}_$$constraints, \
+	                MODE=$$mode CONSTRAINTS=$$constraints SDC_FILE=constraints/pjd_$$mode.sdc) || status=1; \
+	        done; \
+	    done; \
+	    for job in model drivers clocks netlist; do \
+	        $(call handoff_timing,$$corner,$$job,$${job}_$$corner) || status=1; \
+	    done; \
+	    $(call clock_report,$(PNR_DIR)/8_eco.odb,$(PNR_DIR)/8_eco.spef,$$corner,$(HANDOFF_CHECKS)/clocks_$$corner.txt) || status=1; \
+	done; \
+	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(HANDOFF_DIR)/pjd.v > $(HANDOFF_CHECKS)/cells_netlist.txt || status=1; \
+	$(PYTHON) scripts/check_handoff_timing.py --handoff $(HANDOFF_DIR) --checks $(HANDOFF_CHECKS) \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) | tee $(HANDOFF_CHECKS)/timing.txt || status=1; \
+	exit $$status
+
+# copies of the delivered abstract with one fault each must fail
+HANDOFF_LEF_FAULTS := pin_edge:"FAIL  pin edge" top_metal2:"FAIL  free TopMetal2" \
+	metal5_half:"FAIL  obstruction Metal5" supply_shape:"FAIL  supply VSS"
+
+check-handoff-fault: $(HANDOFF_DIR)/pjd.lef tests/handoff/bad_lef.py scripts/check_handoff_lef.py
+	rm -rf $(HANDOFF_CHECKS)/faults
+	mkdir -p $(HANDOFF_CHECKS)/faults
+	$(PYTHON) tests/handoff/bad_lef.py --lef $(HANDOFF_DIR)/pjd.lef --out $(HANDOFF_CHECKS)/faults
+	@for case in $(HANDOFF_LEF_FAULTS); do \
+	    input=$(HANDOFF_CHECKS)/faults/$${case%%:*}.lef; \
+	    if $(check_handoff_lef) $$input > $${input%.lef}.txt 2>&1; then \
+	        cat $${input%.lef}.txt; echo "error: the check passed $$input"; exit 1; \
+	    fi; \
+	    grep FAIL $${input%.lef}.txt; \
+	    grep -q "$${case#*:}" $${input%.lef}.txt || { echo "error: $$input failed for another reason"; exit 1; }; \
+	    echo "expected failure seen for $$input"; \
+	done
 
 # phase between ctl_clk and core_clk that the crossing tolerates, in both modes at both corners
 clock_phase = $(pnr_env) SDC_FILE=constraints/pjd_$(1).sdc CLOCK_DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) CORNER=$(2) \
