@@ -79,12 +79,12 @@ core_clk   8.0 ns    chip clock, 125 MHz
 ctl_clk    16.0 ns   the chip's divider, core_clk divided by two, rising edges aligned with rising edges of core_clk
 =========  ========  =================================================================
 
-The two clocks are synchronous and every path between them is timed. The chip must deliver them with the phase relation above at the block's pins, within the insertion delays given by the block's Liberty and the phase tolerance below. ctl_clk must never be generated inside the AXI4-Lite interconnect from another source. In scan shift both pins carry the tester clock (25 MHz).
+The two clocks are synchronous and every path between them is timed. The chip must deliver them with the phase relation above at the block's pins, within the phase tolerance below, and balance its own tree to the insertion delays below. ctl_clk must never be generated inside the AXI4-Lite interconnect from another source. In scan shift both pins carry the tester clock (25 MHz).
 
 Insertion delay
 ---------------
 
-Insertion delay is the mean arrival at the register clock pins, from the clock pin, with extracted wires. It was measured on rt-9 by ``make check-clocks`` (one timer session a corner). The slow corner matches the figures recorded for rt-8 after so-5.
+Insertion delay is the mean arrival at the register clock pins with extracted wires and the 5% derates of the constraints, counted from an ideal edge at the input of the ``sg13g2_buf_4`` that the constraints put ahead of each clock pin. It was measured on rt-9 by ``make check-clocks`` (one timer session a corner). The slow corner matches the figures recorded for rt-8 after so-5. The Liberty models give the clock-tree range from the pin itself, without that driver and without derates, so their figures are lower, most of all on ctl_clk, whose pin carries 0.086 pF (2.086 to 2.133 ns at slow against 2.281 to 2.299 ns below). The comparison is in the hand-off record.
 
 =====================  ====================  ====================
 figure (ns)            slow (1.08 V, 125 C)  fast (1.32 V, -40 C)
@@ -230,4 +230,5 @@ Not analysed
 - Sign-off's RTL-to-netlist check rests 2,701 of its 83,913 compare points (row-buffer SRAM data inputs) on 20,000 random cycles. Both that check and the project's own proof of the routed netlist hold ``scan_en`` and ``test_mode`` at 0, so no equivalence check covers the scan paths or the reset bypass. The scan shift simulation shifts through the chains with the resets held inactive.
 - Sign-off does not time changes of ``scan_en`` and ``test_mode``, capture with ``test_mode`` high, or the paths from the reset pins through the bypass.
 - The phase tolerance was computed at the slow and fast corners only, the two corners that the flow's timer sessions define.
+- In the Liberty models the setup arcs of ``core_rst_n`` and ``ctl_rst_n`` count from the clock pin, while the block bounds those inputs by a delay that leaves the clock latency out. The models therefore overstate the reset pins' setup slack by about the clock latency (2.16 ns at slow). The block's own figures, in the hand-off record, stand for them.
 - The bound on reads past the file rests on the fetch logic and was not measured in simulation.
