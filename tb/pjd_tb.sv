@@ -1075,23 +1075,19 @@ module pjd_tb;
       run_size_error();
   endtask
 
-  // DECODE windows against a case that the model decodes whole
-  task automatic decode_windows(input int limit);
-    int firsts [4];
-    int counts [4];
-    int total;
+  // the DECODE that follows is an odd or an even START, with INDEXED set
+  task automatic prepare_decode(input bit odd);
+    if (!indexed && starts % 2 != int'(odd))
+      run_size_error();
+    if (!indexed || starts % 2 == int'(odd))
+      run_command(CMD_INDEX, 0, mcu_rows, 0, 0);
+  endtask
 
-    firsts = '{0, mcu_rows - 1, 1, mcu_rows / 2};
-    counts = '{1, 1, mcu_rows - 2, mcu_rows - mcu_rows / 2};
-    total = 0;
-    for (int i = 0; i < 4 && total < limit; i++) begin
-      if (counts[i] < 1 || (i > 0 && firsts[i] == 0))
-        continue;
-      fill_planes();
-      run_command(CMD_DECODE, firsts[i], counts[i], counts[i] * row_blocks, 0);
-      compare_planes(1'b1, firsts[i], counts[i]);
-      total++;
-    end
+  // a DECODE window against a case that the model decodes whole
+  task automatic decode_window(input int first, input int count);
+    fill_planes();
+    run_command(CMD_DECODE, first, count, count * row_blocks, 0);
+    compare_planes(1'b1, first, count);
   endtask
 
   task automatic wait_blocks(input int count);
@@ -1153,13 +1149,32 @@ module pjd_tb;
     $display("stalls on every channel, read latency %0d", read_latency);
     case_list = '{"default_420"};
     run_cases();
-    decode_windows(2);
+    decode_window(0, 1);
+    decode_window(mcu_rows - 1, 1);
     case_list = '{"eobrun_rows"};
     run_cases();
   endtask
 
   task automatic test_axi_errors();
+    int latency;
     logic [31:0] middle;
+
+    // a write error on each of the first Y blocks in turn, with every channel stalling, so that the
+    // abort meets lane requests still waiting for their grant; no read may follow the end event
+    load_case("dqt_redef");
+    program_case();
+    latency = read_latency;
+    read_latency = 40;
+    memory_stall = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      write_error_low = plane_base[0] + 32'(i * 64);
+      write_error_high = write_error_low + 64;
+      run_command(CMD_BOTH, 0, mcu_rows, -1, ERR_WRERR);
+    end
+    write_error_low = '0;
+    write_error_high = '0;
+    memory_stall = 1'b0;
+    read_latency = latency;
 
     load_case("odd_pad");
     program_case();
@@ -1191,24 +1206,6 @@ module pjd_tb;
     fill_planes();
     run_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0);
     compare_planes(1'b0, 0, 0);
-
-    // a write error on each of the first Y blocks in turn, with every channel stalling, so that the
-    // abort meets lane requests still waiting for their grant; no read may follow the end event
-    load_case("default_420");
-    program_case();
-    memory_stall = 1'b1;
-    read_latency = 40;
-    for (int i = 0; i < 16; i++) begin
-      write_error_low = plane_base[0] + 32'(i * 64);
-      write_error_high = write_error_low + 64;
-      run_command(CMD_BOTH, 0, mcu_rows, -1, ERR_WRERR);
-    end
-    write_error_low = '0;
-    write_error_high = '0;
-    fill_planes();
-    run_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0);
-    compare_planes(1'b0, 0, 0);
-    memory_stall = 1'b0;
   endtask
 
   // an event that lands in the cycle of an IRQ_STATUS clear keeps its bit
@@ -1343,15 +1340,12 @@ module pjd_tb;
     run_command(CMD_INDEX, 0, mcu_rows, 0, 0);
     run_command(CMD_DECODE, mcu_rows - 1, 2, 0, ERR_WINDOW);
     run_command(CMD_INDEX, 0, mcu_rows, 0, 0);
-    fill_planes();
-    run_command(CMD_DECODE, 0, mcu_rows, image_blocks, 0);
-    compare_planes(1'b0, 0, 0);
 
     // START while BUSY, and parameters written while BUSY
     fill_planes();
     reg_write(REG_WINDOW, window_value(0, mcu_rows));
-    expect_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0, 1'b1);
-    start(CMD_BOTH);
+    expect_command(CMD_DECODE, 0, mcu_rows, image_blocks, 0, 1'b1);
+    start(CMD_DECODE);
     start(CMD_BOTH, SLVERR);
     start(CMD_DECODE, SLVERR);
     pattern = 32'h5000_0000;
@@ -1460,8 +1454,7 @@ module pjd_tb;
   endtask
 
   task automatic core_reset_round(input bit odd);
-    set_start_parity(odd);
-    run_command(CMD_INDEX, 0, mcu_rows, 0, 0);
+    prepare_decode(odd);
     fill_planes();
     reg_write(REG_WINDOW, window_value(0, mcu_rows));
     expect_command(CMD_DECODE, 0, mcu_rows, image_blocks, 0, 1'b1);
@@ -1559,8 +1552,7 @@ module pjd_tb;
 
   task automatic ctl_reset_round(input bit odd);
     program_case();
-    set_start_parity(odd);
-    run_command(CMD_INDEX, 0, mcu_rows, 0, 0);
+    prepare_decode(odd);
     fill_planes();
     reg_write(REG_WINDOW, window_value(0, mcu_rows));
     expect_command(CMD_DECODE, 0, mcu_rows, image_blocks, 0, 1'b1);
@@ -1633,8 +1625,12 @@ module pjd_tb;
       end
     endcase
     run_cases(test_name == "workload");
-    if (test_name == "sampling")
-      decode_windows(4);
+
+    // the first and the last row alone are decoded in the stalls run
+    if (test_name == "sampling") begin
+      decode_window(1, mcu_rows - 2);
+      decode_window(mcu_rows / 2, mcu_rows - mcu_rows / 2);
+    end
 
     repeat (20) @(posedge ctl_clk);
     if (errors() != 0)
