@@ -4,12 +4,7 @@ SRAM channels and the first full route
 
 Runs ``rt-1`` to ``rt-5``, 4 lanes, netlist ``syn-n4`` and its successors, 8 router threads. Each run went from placement through the clock tree to global routing, and the last through detailed routing.
 
-The first global route (``rt-1``) stopped on congestion at the row-buffer channel of the west shelf:
-
-::
-
-  [WARNING GRT-1285] 718 nets must cross the edge of the area from (0.0, 662.4) to (777.6, 770.4) um,
-  but at these settings the router counts 290 tracks across it, so the route can't finish.
+The first global route (``rt-1``) stopped on congestion at the row-buffer channel of the west shelf: 718 nets had to cross the edge of the area from (0.0, 662.4) to (777.6, 770.4) um, across which the router counted 290 tracks. The router's message is kept with the tools' log excerpts.
 
 Synthesis had tied the 207 unused pins of each SRAM (bit mask, BIST and A_DLY) to two tie cells for the whole block, so every tied pin was a net leaving its channel. Giving each tied pin its own tie cell (``rt-2``) left 600 nets, because the placer still filled the 90 um channels with lane logic and moved most tie cells out of them. A 110 um channel with a 25% density limit (``rt-3``) pushed the wrappers' read registers away from their SRAMs, and the read paths failed by 0.88 ns after the clock tree:
 
