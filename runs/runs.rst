@@ -107,3 +107,13 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - 0
      - 3,545,000
      - signoff_runs.rst
+   * - rt-9
+     - 65c4f44
+     - rebuilt from an empty build folder, GDS; hand-off views, picture, sign-off of the layout checks
+     - +0.26 (flow), +0.40 (sign-off)
+     - 0
+     - +0.06 (flow), +0.077 (sign-off)
+     - 0
+     - 0
+     - 3,545,000
+     - closure.rst, handoff.rst
