@@ -135,7 +135,7 @@ layout-netlists: $(LAYOUT_NETLIST) $(EQUIV_PLACED)
 # full sign-off
 # starts from a clean flow, and can run in the background: make signoff > build/signoff.log 2>&1 &
 # the own checks run even where sign-off fails, and the target fails if any of them did
-# the run writes its figures to runs/signoff.csv (--record)
+# a plain run writes its figures to runs/signoff.csv (--record)
 # steps run one after another in fresh make calls, so that each sees the files of the one before
 # the stages after placement join once their rules are part of the build
 BACK_END_RULES = $(filter flow/flow_back.mk,$(MAKEFILE_LIST))
@@ -150,8 +150,9 @@ SIGNOFF_CHECKS := check-floorplan check-cells-layout check-clocks check-hold-buf
 # each own check once more on its bad input
 SIGNOFF_FAULTS := check-cells-fault check-floorplan-fault check-clocks-fault check-hold-buffers-fault \
 	check-flow-gate-fault check-gds-merge-fault xcheck-fault scan-shift-fault equiv-fault
-# a release runs at the release bars: make signoff SIGNOFF_RELEASE=1
-SIGNOFF_ARGS := --record $(if $(SIGNOFF_RELEASE),--release)
+# a release runs at the release bars (make signoff SIGNOFF_RELEASE=1) and compares its figures with
+# runs/signoff.csv, which the command then refuses to rewrite, so the record comes from a plain run
+SIGNOFF_ARGS := $(if $(SIGNOFF_RELEASE),--release,--record)
 
 .PHONY: signoff
 signoff:
