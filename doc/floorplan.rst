@@ -26,18 +26,18 @@ The core is sized so that the cells, the scan allowance and the macros fill 66% 
 
 with h rounded up to whole rows and w to whole sites. Synthesis buffers are removed before the outline is computed, since placement rebuffers from real wires. The macros cover 1,251,308 um2 (8 times 784.48 by 191.34 um and once 784.48 by 64.36 um). The first four-lane layout (run ``pl-n4``) gives:
 
-====================================  ==============  ==============
-quantity                              pl-n4           ceiling
-====================================  ==============  ==============
+====================================  ==================  ==============
+quantity                              pl-n4               ceiling
+====================================  ==================  ==============
 cell area, synthesis buffers removed  2.890 mm2
 scan allowance (26,695 flops)         0.400 mm2
-cell area with scan flops             3.290 mm2       3.342 mm2
-core area at 66%                      6.881 mm2       6.959 mm2
+cell area with scan flops             3.290 mm2           3.342 mm2
+core area at 66%                      6.881 mm2           6.959 mm2
 core (w by h, um)                     3,210.7 x 2,143.3
 die (w by h, um)                      3,218.4 x 2,150.8
-die area (limit 7.0 mm2)              6.922 mm2       7.00 mm2
+die area (limit 7.0 mm2)              6.922 mm2           7.00 mm2
 lane U width (core less two shelves)  1,641 um
-====================================  ==============  ==============
+====================================  ==================  ==============
 
 The ceiling column is the largest cell area that keeps the die within 7.0 mm2, the limit before the outline was frozen. The frozen outline holds the die to 6.95 mm2 (6.949 mm2 from the frozen netlist), and the floorplan script stops with an error when the die passes that limit, when the core is narrower than two shelves, or when the east shelf leaves less than two channel heights for the hubs.
 

@@ -107,7 +107,7 @@ F[v][u] is the dequantized block in natural order (v is the row). Pass 1 works o
 
 ``s[y][x] = (sum over u of K[x][u] * t[y][u] + 16384) >> 15``
 
-The sample is ``clamp(s[y][x] + 128, 0, 255)``. t fits 16 bits, since the largest sum of |K| over a row is 21,641 and |F| is at most 2,048. Against a double-precision IDCT on the IEEE 1180 test blocks the peak error is 1, the mean error at most 0.0004 and the mean square error 0.034 to 0.040 overall. The last figure is above IEEE 1180's 0.02, because pass 1 keeps only two fraction bits (as libjpeg's integer transform does). No requirement asks for IEEE 1180 compliance, and the figure is recorded as a known weakness.
+The sample is ``clamp(s[y][x] + 128, 0, 255)``. t fits 16 bits, since the largest sum of ``|K|`` over a row is 21,641 and ``|F|`` is at most 2,048. Against a double-precision IDCT on the IEEE 1180 test blocks the peak error is 1, the mean error at most 0.0004 and the mean square error 0.034 to 0.040 overall. The last figure is above IEEE 1180's 0.02, because pass 1 keeps only two fraction bits (as libjpeg's integer transform does). No requirement asks for IEEE 1180 compliance, and the figure is recorded as a known weakness.
 
 The write master issues one AW and eight W beats a block, never more than four blocks ahead of their write responses.
 
@@ -149,24 +149,25 @@ Some cases fall under these codes as follows. A DQT with Tq above 3 or Pq above 
 Units
 =====
 
-=================  ==========================================================
-module             role
-=================  ==========================================================
-``pjd``            top: units, lane chain, read data pipeline, scan ports
-``pjd_regs``       AXI4-Lite slave, registers, interrupt (ctl_clk)
-``pjd_ctl_bridge`` events and status between ctl_clk and core_clk
-``pjd_header``     marker walk, scan table, geometry, quantization table load
-``pjd_seq``        commands, component rows, passes, lane loads, chain step
-``pjd_rd_arb``     AXI4 read master shared by the header unit and the lanes
-``pjd_lane``       Huffman store, bit reader, symbol decoder, tile, checkpoints
-``pjd_rowbuf``     partial tiles between passes, lane 0 staging tile
-``pjd_dequant``    exit tile register, quantization SRAM, dequantizer
-``pjd_idct``       two-pass IDCT, one sample a cycle
-``pjd_wr``         block packing, AXI4 write master, write responses
-``pjd_sram_512x64``, ``pjd_sram_64x64``  SRAM wrappers (read data registered at the pins, bit mask and BIST tied off, A_DLY tied high)
-``pjd_clk_gate``   clock gate (sg13g2_slgcp_1, test enable from scan_en)
-``pjd_rst_sync``   reset synchronizer
-=================  ==========================================================
+====================  ====================================================================================================
+module                role
+====================  ====================================================================================================
+``pjd``               top: units, lane chain, read data pipeline, scan ports
+``pjd_regs``          AXI4-Lite slave, registers, interrupt (ctl_clk)
+``pjd_ctl_bridge``    events and status between ctl_clk and core_clk
+``pjd_header``        marker walk, scan table, geometry, quantization table load
+``pjd_seq``           commands, component rows, passes, lane loads, chain step
+``pjd_rd_arb``        AXI4 read master shared by the header unit and the lanes
+``pjd_lane``          Huffman store, bit reader, symbol decoder, tile, checkpoints
+``pjd_rowbuf``        partial tiles between passes, lane 0 staging tile
+``pjd_dequant``       exit tile register, quantization SRAM, dequantizer
+``pjd_idct``          two-pass IDCT, one sample a cycle
+``pjd_wr``            block packing, AXI4 write master, write responses
+``pjd_sram_512x64``   SRAM wrapper, 512x64 (read data registered at the pins, bit mask and BIST tied off, A_DLY tied high)
+``pjd_sram_64x64``    SRAM wrapper, 64x64, built as the 512x64 one
+``pjd_clk_gate``      clock gate (sg13g2_slgcp_1, test enable from scan_en)
+``pjd_rst_sync``      reset synchronizer
+====================  ====================================================================================================
 
 Shared types are in ``pjd_pkg``: ``tag_t`` (tile tag), ``scan_t`` (scan table entry), ``geom_t`` (image geometry) and ``ckpt_t`` (checkpoint word). Offsets in the file are 22 bits from SRC_ADDR. All core_clk units use the synchronized core reset ``rst_n`` (active low).
 

@@ -1,6 +1,6 @@
-=========================
-Hand-off views of rt-9
-=========================
+==============
+Hand-off views
+==============
 
 The hand-off views were written from the routed database of layout run rt-9 (``build/pnr/8_eco.odb`` with its DEF, netlist and SPEF). The flow built rt-9 at commit 65c4f44 from the same inputs as rt-8, the layout that sign-off run so-5 passed, and its stage figures are those of rt-8 (+0.26 ns setup at the slow corner, +0.06 ns hold at the fast one). The views and the checks below were made by the hand-off scripts of the commit that adds this record:
 
@@ -11,6 +11,18 @@ The hand-off views were written from the routed database of layout run rt-9 (``b
   make check-handoff-fault   # 92 s, four faulty copies of the abstract
 
 Every figure below comes from ``build/handoff/checks/lef.txt`` and ``timing.txt`` of that run, except two that are marked as read by hand, so the record is brought up to date on another database by running the same targets and copying the tables again. Slack is in ns, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, on the flow's extraction.
+
+Release 1.0
+===========
+
+The views of release 1.0 were written by the same targets from the database of layout run rt-10, which ``make signoff SIGNOFF_RELEASE=1`` built from a fresh clone at commit 0c31498 and sign-off run so-6 passed at its release bars. rt-10's routed DEF and netlist are byte for byte those of rt-9. ``make handoff``, ``make check-handoff`` and ``make check-handoff-fault`` passed on it, and the check reports ``checks/timing.txt`` and ``checks/lef.txt`` are identical to those of rt-9, so every table below holds for the release. The four faulty abstracts failed for their own reasons again. The cell-list result of the release views:
+
+::
+
+  421081 instances of 50 masters in build/pnr/8_eco.def
+  PASS: every master is on the approved list
+
+The GDS of rt-10 has the size of rt-9's stream and differs from it in 1,596 bytes, all in the date fields of the library and cell headers (``cmp -l``), so only its write time differs. The views are not committed. ``manifest.txt`` in the hand-off folder holds the SHA-256 of each delivered file.
 
 Views
 =====

@@ -1,6 +1,6 @@
-=====================================
+======================================
 SRAM channels and the first full route
-=====================================
+======================================
 
 Runs ``rt-1`` to ``rt-5``, 4 lanes, netlist ``syn-n4`` and its successors, 8 router threads. Each run went from placement through the clock tree to global routing, and the last through detailed routing.
 

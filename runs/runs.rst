@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row a run of the flow at full size. WNS and TNS are setup at the slow corner, hold is the worst hold slack at the fast corner, overflow is global-route overflow, DRC is the router's violation count, area is standard-cell area without fill. A dash means the stage did not produce the figure.
+One row a run of the flow at full size. WNS and TNS are setup at the slow corner, hold is the worst hold slack at the fast corner, overflow is global-route overflow beyond the real tracks (edges over the capacity that the layer adjustments leave, but with free tracks, are not counted), DRC is the router's violation count, area is standard-cell area without fill. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,13 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - 0
      - 3,545,000
      - closure.rst, handoff.rst
+   * - rt-10
+     - 0c31498
+     - release 1.0: make signoff from a fresh clone, GDS, sign-off so-6 at the release bars, hand-off views
+     - +0.26 (flow), +0.40 (sign-off)
+     - 0
+     - +0.06 (flow), +0.077 (sign-off)
+     - 0
+     - 0
+     - 3,545,000
+     - signoff_runs.rst, handoff.rst

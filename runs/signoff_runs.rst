@@ -147,3 +147,34 @@ CI after so-5
   own checks on bad inputs                 63 s  passed
 
 The first attempt, at commit dabe40a, stopped at the model tests: one still asked for eight workload scans after the workload had become the four-scan script, and the libjpeg comparison met refine_al, which libjpeg refuses, and stuffed_far, which misses the comparison's bar (see the README).
+
+so-6: release 1.0, layout rt-10 (commit 0c31498)
+=================================================
+
+``make signoff SIGNOFF_RELEASE=1`` from a fresh clone at commit 0c31498 rebuilt the layout from an empty build folder (rt-10, 9 minutes), ran ``signoff run signoff/pjd.toml -j 6 --release`` under the command's version 1.6d, then the own checks and each own check on its bad input. It passed in 62 minutes:
+
+::
+
+  PASS  bench        16 of 16 items passed, 42 s
+  PASS  slack        36 of 36 items passed, 570 s
+  PASS  lvs          11 of 11 items passed, 1591 s
+  PASS  ir           2 of 2 items passed, 1750 s
+  PASS  drc          3 of 3 items passed, 1765 s
+  PASS  gatesim      24 of 24 items passed, 1798 s
+  PASS  mutants      2 of 2 items passed, 2524 s
+  PASS  rtl          7 of 7 items passed, 3168 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS pjd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The routed DEF and netlist of rt-10 are byte for byte those of rt-9, and every figure equals so-5's: setup +0.401 / +2.145 / +2.717 ns and hold +0.242 / +0.134 / +0.077 ns in func at slow, typical and fast, shift setup +23.719 ns or more, power 146.0 mW, static drop 1.063 mV (0.089%), die 6,948,844 um2, coverage 95.46% of lines and 95.01% of branches, mutants 28 of 30 and 17 of 20 with the same five survivors. The bench's runs took 22.2 s together with six jobs at once. The record check compared the run's figures with runs/signoff.csv of so-5, since the command refuses ``--record`` at a release. The own checks passed: floorplan and scan targets, cell list of the routed DEF, clocks (ctl_clk against core_clk -0.074 ns slow and -0.099 ns fast, SRAM clock pins 0.918 to 0.980 ns early at slow), hold buffers (1,570, 0.397% of the cell area), the four-state reset check, the scan shift through the eight chains (64 of 64 bits on each), and both equivalence proofs (EQUIVALENT). Each of the nine own checks failed on its bad input as it must. ``make handoff``, ``make check-handoff`` and ``make check-handoff-fault`` then ran on the same database and passed (runs/handoff.rst).
+
+The first attempt, at commit 7da1708, asked for ``--release --record`` together and stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, after the layout and the own checks had passed. The release switch of ``make signoff`` now leaves ``--record`` out.
+
+Notes of the run, which say what it did not check:
+
+- drc: the kit's extra rules were not run (a release of over 10,000 cells), density was not checked, and the SRAMs are black boxes.
+- rtl: 2,694 of 83,913 compare points rest on 20,000 random cycles, with scan_en and test_mode held at 0; the own two-step proof covers the whole routed netlist under the same constants.
+- corners: the kit's extraction rules are nominal only, and max and min RC are its capacitance times 1.12 and 0.88.
+- power: activity from a simulation without cell delays, so glitch power is left out; ir: static, fed at the TopMetal1 pin shapes.
+- routing: the router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing.
