@@ -126,7 +126,7 @@ flow, lib to route                   about 13 min      6 min
 last step after the front end        own checks        none
 ===================================  ================  =================
 
-The front end is now the longest path, and the flow and every other check end about 6 minutes into it. The flow stages were faster on this session's machine than in the run at 07a9c63 (cts 131 s against 296 s), so part of the gain is the machine's. A sign-off run of the layout checks on rt-9 was still in its rtl check, at about half a core and 15 GB, during the first minutes of this run.
+The same run from a fresh clone at commit 7da6732, the release record, passed in 713 s (front end 708 s). The front end is now the longest path, and the flow and every other check end about 6 minutes into it. The flow stages were faster on this session's machine than in the run at 07a9c63 (cts 131 s against 296 s), so part of the gain is the machine's. A sign-off run of the layout checks on rt-9 was still in its rtl check, at about half a core and 15 GB, during the first minutes of this run.
 
 Sign-off command version
 ========================
