@@ -2,12 +2,34 @@
 Integration notes
 =================
 
-Cuesta-PJD is delivered as one flat hard block with its GDS, LEF, Liberty for the slow and fast corners, the routed netlist, SPEF, the constraints by mode and the result of the cell-list check. This document gives what the chip must provide around it. Figures are from sign-off run so-5 on layout rt-8 (commit 5e1d5b1), or from layout rt-9 (commit 65c4f44), which was rebuilt from the same inputs and gives the same stage figures as rt-8. Each figure names its source.
+Cuesta-PJD is delivered as one flat hard block with its GDS, abstract LEF and routed netlist, Liberty models and SPEF for the slow and fast corners, the constraints of each mode at each corner, and the result of the cell-list check. This document gives what the chip must provide around it. Release 1.0 is layout rt-10, which sign-off run so-6 passed. Its routed DEF and netlist are those of rt-9 (commit 65c4f44), which was rebuilt from the same inputs as rt-8, the layout of sign-off run so-5 (commit 5e1d5b1), and gives the same stage figures. Each figure names the run that made it.
+
+Views
+=====
+
+==========================================  ====================================================================
+file                                        content
+==========================================  ====================================================================
+``pjd.gds``                                 layout
+``pjd.lef``                                 abstract, pins as routed, Metal1 to TopMetal1 obstructed over the die
+``pjd.v``                                   routed netlist without fill cells
+``pjd_slow_1p08V_125C.lib``                 timing model of the functional mode, slow corner (1.08 V, 125 C)
+``pjd_slow_1p08V_125C.spef``                parasitics at maximum RC, for the slow corner
+``pjd_fast_1p32V_m40C.lib``                 timing model of the functional mode, fast corner (1.32 V, -40 C)
+``pjd_fast_1p32V_m40C.spef``                parasitics at minimum RC, for the fast corner
+``pjd_func_*.sdc``, ``pjd_shift_*.sdc``     constraints of each mode, one file a corner, port delays as numbers
+``cell_list_check.txt``                     cell-list check of the routed DEF
+``manifest.txt``                            SHA-256 of every file above
+==========================================  ====================================================================
+
+Each SPEF must be read with the Liberty models and constraints of its own corner, the maximum RC file with the slow corner and the minimum RC file with the fast corner. Neither file is meant for the other corner. Both come from one extraction of the routed database with the kit's OpenRCX rules and the cut resistances that sign-off sets. The rules are nominal only, so maximum and minimum RC take their capacitance times 1.12 and 0.88, and the two files differ only in their capacitance unit (1.12 and 0.88 pF). The Liberty models and the port budgets of each corner were written on that corner's SPEF.
+
+In the hand-off of rt-10 the two files hold 2,123 pF at maximum RC and 1,668 pF at minimum RC. That is 3.3% more than sign-off's own extraction of the same layout in so-6 (2,055 and 1,615 pF), because the router's extractor and sign-off's differ, so timing on the delivered files is slightly pessimistic against sign-off's. The comparison is in the hand-off record.
 
 Outline and layers
 ==================
 
-The block is a rectangle of 3,225.12 by 2,154.60 um (6.949 mm2) with its origin at the lower-left corner (0, 0). The core is inset by 3.84 um (8 sites) at the west and east edges and by 3.78 um (1 row) at the south and north edges, so rows and tracks inside the block start on whole sites and rows from the origin.
+The block is a rectangle of 3,225.12 by 2,154.60 um (6.949 mm2 in so-6) with its origin at the lower-left corner (0, 0). The core is inset by 3.84 um (8 sites) at the west and east edges and by 3.78 um (1 row) at the south and north edges, so rows and tracks inside the block start on whole sites and rows from the origin.
 
 ==========  ================================================  =====================
 layer       use inside the block                              chip over the block
@@ -65,7 +87,7 @@ left to the chip's grid, VDD                        2.92%, 35.0 mV              
 left to the chip's grid, VSS                        2.91%, 34.9 mV                                            from so-5
 ==================================================  ========================================================  =========
 
-The workload is the bench's sustained run (a four-scan image at read latency 40, one block every 64 cycles). Its activity comes from a simulation without cell delays, so glitch power is not included. The power corresponds to a mean current of about 122 mA at 1.20 V.
+The workload is the bench's sustained run (a four-scan image at read latency 40, one block every 64 cycles). Its activity comes from a simulation without cell delays, so glitch power is not included. The power of so-5 corresponds to a mean current of about 122 mA at 1.20 V.
 
 Sign-off computed the static drop at the typical corner's 1.20 V, with every TopMetal1 pin shape held at the supply. The drop of the chip's grid from the bumps to the pins adds to the block's own, so the chip's share of the 3% is the limit less the block's figure, as in the table. The drop along a strap between the chip's vias is not in the block's figure and counts against the chip's share.
 
@@ -84,20 +106,23 @@ The two clocks are synchronous and every path between them is timed. The chip mu
 Insertion delay
 ---------------
 
-Insertion delay is the mean arrival at the register clock pins with extracted wires and the 5% derates of the constraints, counted from an ideal edge at the input of the ``sg13g2_buf_4`` that the constraints put ahead of each clock pin. It was measured on rt-9 by ``make check-clocks`` (one timer session a corner). The slow corner matches the figures recorded for rt-8 after so-5. The Liberty models give the clock-tree range from the pin itself, without that driver and without derates, so their figures are lower, most of all on ctl_clk, whose pin carries 0.086 pF (2.086 to 2.133 ns at slow against 2.281 to 2.299 ns below). The comparison is in the hand-off record.
+Insertion delay is the mean arrival at the register clock pins with extracted wires and the 5% derates of the constraints, counted from an ideal edge at the input of the ``sg13g2_buf_4`` that the constraints put ahead of each clock pin. The clock report (``scripts/clock_report.tcl``, one timer session a corner) measured it on rt-9 with the flow's extraction at nominal RC (``make check-clocks``), where the slow corner matches the figures recorded for rt-8 after so-5, and on rt-10 with the delivered parasitics (``make check-handoff``).
 
-=====================  ====================  ====================
-figure (ns)            slow (1.08 V, 125 C)  fast (1.32 V, -40 C)
-=====================  ====================  ====================
-core_clk insertion     2.363                 1.096
-core_clk range         2.274 to 2.566        1.050 to 1.185
-ctl_clk insertion      2.288                 0.997
-ctl_clk range          2.281 to 2.299        0.985 to 1.003
-ctl_clk less core_clk  -0.074                -0.099
-SRAM clock advance     0.918 to 0.980        0.451 to 0.488
-=====================  ====================  ====================
+=====================  ==============  ==============  ==============  ==============
+figure (ns)            slow, rt-9      fast, rt-9      slow, rt-10     fast, rt-10
+                       nominal RC      nominal RC      maximum RC      minimum RC
+=====================  ==============  ==============  ==============  ==============
+core_clk insertion     2.363           1.096           2.433           1.060
+core_clk range         2.274 to 2.566  1.050 to 1.185  2.344 to 2.655  1.017 to 1.141
+ctl_clk insertion      2.288           0.997           2.321           0.980
+ctl_clk range          2.281 to 2.299  0.985 to 1.003  2.314 to 2.332  0.969 to 0.987
+ctl_clk less core_clk  -0.074          -0.099          -0.111          -0.080
+SRAM clock advance     0.918 to 0.980  0.451 to 0.488  0.943 to 1.012  0.436 to 0.469
+=====================  ==============  ==============  ==============  ==============
 
-core_clk reaches 26,798 registers and ctl_clk 251. The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
+The rt-10 columns are those of the delivered views. core_clk reaches 26,798 registers and ctl_clk 251 (rt-9 and rt-10). The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
+
+The Liberty models give the clock-tree range from the pin itself, without the driver and without derates, so their figures are lower, most of all on ctl_clk, whose pin carries 0.096 pF in the slow model of rt-10. That model gives ctl_clk 2.105 to 2.151 ns, against 2.314 to 2.332 ns in the rt-10 column. The comparison is in the hand-off record.
 
 Phase tolerance
 ---------------
@@ -145,7 +170,7 @@ Interrupt
 Memory layout
 =============
 
-The file may start at any 8-byte aligned address. Each plane base must be 64-byte aligned and the plane must hold ``tile_cols * tile_rows * 64`` bytes (see the specification, Output format). The block writes only whole 64-byte blocks, never across a 4 KB boundary. The 128 bytes that follow the file must be readable (see Errata).
+The file may start at any 8-byte aligned address. Each plane base must be 64-byte aligned and the plane must hold ``tile_cols * tile_rows * 64`` bytes (see the specification, Output format). The block writes only whole 64-byte blocks, never across a 4 KB boundary. With release 1.0, the 128 bytes that follow the file must be readable (see Errata).
 
 Assets for full speed
 =====================
@@ -205,19 +230,23 @@ Errata
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 18 10 42 30
 
    * - erratum
+     - releases
      - effect
      - workaround
    * - Reads past a scan and past SRC_LEN
-     - A lane prefetches into a store of eight beats, requests included, and stops asking only when the marker that ends its scan has entered its bit window. By the fetch logic its reads reach at most eight beats past the beat that holds that marker, which for the last scan lies past SRC_LEN (up to 71 bytes past the last byte of the file). The responses to these reads are ignored, errors included, but the reads are issued. The bench does not measure the overrun.
-     - Keep the 128 bytes (16 beats) after the end of the file, which cover that bound with margin, in memory that can be read without side effects and that answers every read.
+     - 1.0
+     - A lane prefetches into a store of eight beats, requests included, and stops asking only when the marker that ends its scan has entered its bit window. By the fetch logic its reads reach at most eight beats past the beat that holds that marker, which for the last scan lies past SRC_LEN (up to 71 bytes past the last byte of the file). The responses to these reads are ignored, errors included, but the reads are issued. The bench does not measure the overrun. Release 1.1 bounds every read by the last beat of the file.
+     - With release 1.0, keep the 128 bytes (16 beats) after the end of the file, which cover that bound with margin, in memory that can be read without side effects and that answers every read. From release 1.1 on this is not needed.
    * - Slow first blocks of a DECODE alone
+     - 1.0, 1.1
      - A DECODE alone seeks each lane to its checkpoint at the first tile, so at read latencies above 20 core cycles its first tiles can take more than 64 cycles. An INDEX, alone or with a DECODE, seeks as soon as the tables are loaded and keeps 64 cycles a block at read latency 40.
      - Where the whole image is wanted, write INDEX and DECODE together (CMD = 0x3). For a window, accept the slower first tiles.
    * - Extra passes for more scans than lanes
-     - With S scans each component row takes ceil(S/4) passes of the lanes, about 64 cycles a block for each pass. libjpeg's default ten-scan colour script decodes at 200 to 260 cycles a block in the bench, 16 scans at about 370.
+     - 1.0, 1.1
+     - With S scans each component row takes ceil(S/4) passes of the lanes, about 64 cycles a block for each pass. In the bench runs of so-6 (read latency 20), libjpeg's default ten-scan colour script decodes at 212 to 257 cycles a block, and 16 scans at 367.
      - Encode assets that need full speed with the four-scan script of Assets for full speed.
 
 Not analysed
@@ -227,8 +256,8 @@ Not analysed
 - The router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing.
 - The drop of the chip's grid from the bumps to the TopMetal1 pins, dynamic drop and the current density of the straps were not analysed.
 - Power leaves out glitch power, since its activity comes from a simulation without cell delays.
-- Sign-off's RTL-to-netlist check rests 2,701 of its 83,913 compare points (row-buffer SRAM data inputs) on 20,000 random cycles. Both that check and the project's own proof of the routed netlist hold ``scan_en`` and ``test_mode`` at 0, so no equivalence check covers the scan paths or the reset bypass. The scan shift simulation shifts through the chains with the resets held inactive.
+- In the release run so-6, sign-off's RTL-to-netlist check rests 2,694 of its 83,913 compare points (row-buffer SRAM data inputs) on 20,000 random cycles. The count varies from run to run, even on the identical netlists of rt-9 and rt-10: 2,701 in so-5 on rt-8 and 2,718 in the run on rt-9 before the release. Both that check and the project's own proof of the routed netlist hold ``scan_en`` and ``test_mode`` at 0, so no equivalence check covers the scan paths or the reset bypass. The scan shift simulation shifts through the chains with the resets held inactive.
 - Sign-off does not time changes of ``scan_en`` and ``test_mode``, capture with ``test_mode`` high, or the paths from the reset pins through the bypass.
 - The phase tolerance was computed at the slow and fast corners only, the two corners that the flow's timer sessions define.
-- In the Liberty models the setup arcs of ``core_rst_n`` and ``ctl_rst_n`` count from the clock pin, while the block bounds those inputs by a delay that leaves the clock latency out. The models therefore overstate the reset pins' setup slack by about the clock latency (2.16 ns at slow). The block's own figures, in the hand-off record, stand for them.
-- The bound on reads past the file rests on the fetch logic and was not measured in simulation.
+- In the Liberty models the setup arcs of ``core_rst_n`` and ``ctl_rst_n`` count from the clock pin, while the block bounds those inputs by a delay that leaves the clock latency out. The models therefore overstate the reset pins' setup slack by about the clock latency (2.23 ns on ``core_rst_n`` at slow in the hand-off of rt-10). The block's own figures, in the hand-off record, stand for them.
+- In release 1.0, the bound on reads past the file rests on the fetch logic and was not measured in simulation.

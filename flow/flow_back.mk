@@ -136,45 +136,77 @@ check-flow-gate-fault:
 doc-picture: $(PNR_DIR)/8_eco.def $(SC_LEF) scripts/layout_picture.py
 	$(layout_picture) 480:doc/layout.png 1600:doc/layout_large.png
 
-# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and the cell-list result
+# hand-off views: GDS, LEF, netlist, the cell-list result, and Liberty, SPEF and SDC at both corners
 # the SDC is written for each mode and corner, since its port budgets follow the clock tree at that corner
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
-handoff_run = $(pnr_env) HANDOFF_DIR=$(HANDOFF_DIR) $(1) $(router_run) -log $(2).log $(3)
-check_handoff_lef = $(PYTHON) scripts/check_handoff_lef.py --def $(PNR_DIR)/8_eco.def --views $(LAYOUT_LEFS) --lef
+
+# layout to hand off, as its path without the extension (HANDOFF_LAYOUT=build/eco/pnr/eco for release 1.1)
+# it is read as it stands and never rebuilt here, so a signed-off database is handed off unchanged
+HANDOFF_LAYOUT ?= $(PNR_DIR)/8_eco
+HANDOFF_DB ?= $(HANDOFF_LAYOUT).odb
+HANDOFF_DEF ?= $(HANDOFF_LAYOUT).def
+HANDOFF_NETLIST ?= $(HANDOFF_LAYOUT).v
+HANDOFF_SPEF ?= $(HANDOFF_LAYOUT).spef
+HANDOFF_GDS ?= $(dir $(HANDOFF_LAYOUT))pjd.gds
+HANDOFF_LAYOUT_FILES = $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_GDS)
+
+# capacitance of each corner against the nominal extraction, maximum RC at slow and minimum RC at fast
+HANDOFF_CAP_SCALE := slow=1.12 fast=0.88
+
+handoff_run = $(pnr_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) $(1) $(router_run) -log $(2).log $(3)
+handoff_spef = $$(echo $(HANDOFF_DIR)/pjd_$(1)_*.spef)
+check_handoff_lef = $(PYTHON) scripts/check_handoff_lef.py --def $(HANDOFF_DEF) --views $(LAYOUT_LEFS) --lef
 
 .PHONY: handoff check-handoff check-handoff-fault
 
-handoff: $(PNR_DIR)/pjd.gds $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def $(PNR_DIR)/8_eco.spef $(PNR_DIR)/8_eco.v \
-		flow/handoff.tcl scripts/handoff_sdc.tcl scripts/check_cells.py $(APPROVED)
+# parasitics first, since the constraints and models of each corner are written on its own SPEF
+# the constraints script reads 8_eco.odb and 8_eco.spef from PNR_DIR, so it is given a folder of links to the
+# layout's database and the corner's SPEF under those names
+handoff: flow/handoff_spef.tcl flow/handoff.tcl scripts/handoff_sdc.tcl scripts/check_cells.py $(APPROVED)
+	for file in $(HANDOFF_LAYOUT_FILES); do \
+	    [ -s $$file ] || { echo "error: $$file of the layout to hand off is missing"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/work
+	echo $(HANDOFF_LAYOUT_FILES) > $(HANDOFF_DIR)/work/layout.txt
+	$(call handoff_run,CAP_SCALE="$(subst =, ,$(HANDOFF_CAP_SCALE))",$(HANDOFF_DIR)/work/spef,flow/handoff_spef.tcl)
 	for corner in $(HANDOFF_CORNERS); do \
+	    links=$(HANDOFF_DIR)/work/layout_$$corner; \
+	    spef=$(call handoff_spef,$${corner}); \
+	    mkdir -p $$links; \
+	    ln -s $(abspath $(HANDOFF_DB)) $$links/8_eco.odb; \
+	    ln -s ../../$${spef##*/} $$links/8_eco.spef; \
 	    for mode in $(HANDOFF_MODES); do \
-	        $(call handoff_run,CORNER=$$corner MODE=$$mode SDC_FILE=constraints/pjd_$$mode.sdc,$(HANDOFF_DIR)/work/sdc_$${mode}_$$corner, \
-	            scripts/handoff_sdc.tcl) || exit 1; \
+	        $(call handoff_run,PNR_DIR=$$links CORNER=$$corner MODE=$$mode SDC_FILE=constraints/pjd_$$mode.sdc, \
+	            $(HANDOFF_DIR)/work/sdc_$${mode}_$$corner,scripts/handoff_sdc.tcl) || exit 1; \
 	    done; \
 	    $(call handoff_run,CORNER=$$corner,$(HANDOFF_DIR)/work/views_$$corner,flow/handoff.tcl) || exit 1; \
 	done
-	cp $(PNR_DIR)/pjd.gds $(HANDOFF_DIR)/pjd.gds
-	cp $(PNR_DIR)/8_eco.v $(HANDOFF_DIR)/pjd.v
-	cp $(PNR_DIR)/8_eco.spef $(HANDOFF_DIR)/pjd.spef
-	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(PNR_DIR)/8_eco.def | tee $(HANDOFF_DIR)/cell_list_check.txt
-	cd $(HANDOFF_DIR) && sha256sum pjd.* pjd_*.lib pjd_*.sdc cell_list_check.txt > manifest.txt
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/pjd.gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/pjd.v
+	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(HANDOFF_DEF) | tee $(HANDOFF_DIR)/cell_list_check.txt
+	cd $(HANDOFF_DIR) && sha256sum pjd.* pjd_*.lib pjd_*.spef pjd_*.sdc cell_list_check.txt > manifest.txt
 
-# each view read back as integration reads it
+# each view read back as integration reads it, each corner on its own SPEF
 handoff_timing = $(call handoff_run,CORNER=$(1) HANDOFF_JOB=$(2) FIGURES=$(HANDOFF_CHECKS)/$(3).tsv $(4),$(HANDOFF_CHECKS)/$(3), \
 	scripts/handoff_timing.tcl)
 
-check-handoff: $(HANDOFF_DIR)/manifest.txt scripts/check_handoff_lef.py scripts/check_handoff_timing.py \
-		scripts/handoff_timing.tcl scripts/clock_report.tcl
+# the clock report's limits are the tree's targets on the flow's extraction, which check-clocks judges, so a
+# limit missed on a corner's SPEF is only noted here and the report serves for its figures
+check-handoff: $(HANDOFF_DIR)/manifest.txt scripts/check_handoff_lef.py scripts/check_handoff_spef.py \
+		scripts/check_handoff_timing.py scripts/handoff_timing.tcl scripts/clock_report.tcl
+	echo $(HANDOFF_LAYOUT_FILES) | cmp -s - $(HANDOFF_DIR)/work/layout.txt || \
+	    { echo "error: the views were written from $$(cat $(HANDOFF_DIR)/work/layout.txt)"; exit 1; }
 	rm -rf $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF_CHECKS)
 	cd $(HANDOFF_DIR) && sha256sum --check --quiet manifest.txt
 	status=0; \
 	$(check_handoff_lef) $(HANDOFF_DIR)/pjd.lef | tee $(HANDOFF_CHECKS)/lef.txt || status=1; \
+	$(PYTHON) scripts/check_handoff_spef.py --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,$(corner))) \
+	    --scale $(HANDOFF_CAP_SCALE) --layout $(HANDOFF_SPEF) | tee $(HANDOFF_CHECKS)/spef.txt || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do \
 	        for constraints in original delivered; do \
@@ -185,7 +217,8 @@ check-handoff: $(HANDOFF_DIR)/manifest.txt scripts/check_handoff_lef.py scripts/
 	    for job in model drivers clocks netlist; do \
 	        $(call handoff_timing,$$corner,$$job,$${job}_$$corner) || status=1; \
 	    done; \
-	    $(call clock_report,$(PNR_DIR)/8_eco.odb,$(PNR_DIR)/8_eco.spef,$$corner,$(HANDOFF_CHECKS)/clocks_$$corner.txt) || status=1; \
+	    $(call clock_report,$(HANDOFF_DB),$(call handoff_spef,$${corner}),$$corner,$(HANDOFF_CHECKS)/clocks_$$corner.txt) || \
+	        grep -q "clock report: [0-9]* limits missed at $$corner" $(HANDOFF_CHECKS)/clocks_$$corner.log || status=1; \
 	done; \
 	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(HANDOFF_DIR)/pjd.v > $(HANDOFF_CHECKS)/cells_netlist.txt || status=1; \
 	$(PYTHON) scripts/check_handoff_timing.py --handoff $(HANDOFF_DIR) --checks $(HANDOFF_CHECKS) \
@@ -196,7 +229,12 @@ check-handoff: $(HANDOFF_DIR)/manifest.txt scripts/check_handoff_lef.py scripts/
 HANDOFF_LEF_FAULTS := pin_edge:"FAIL  pin edge" top_metal2:"FAIL  free TopMetal2" \
 	metal5_half:"FAIL  obstruction Metal5" supply_shape:"FAIL  supply VSS"
 
-check-handoff-fault: $(HANDOFF_DIR)/pjd.lef tests/handoff/bad_lef.py scripts/check_handoff_lef.py
+# and so must the delivered SPEFs, cut after their first nets, with the slow one at nominal capacitance or with
+# one capacitance of the fast one changed
+HANDOFF_SPEF_FAULTS := nominal:"FAIL  units slow" edited:"FAIL  corners fast slow"
+
+check-handoff-fault: $(HANDOFF_DIR)/pjd.lef $(HANDOFF_DIR)/manifest.txt tests/handoff/bad_lef.py \
+		scripts/check_handoff_lef.py scripts/check_handoff_spef.py
 	rm -rf $(HANDOFF_CHECKS)/faults
 	mkdir -p $(HANDOFF_CHECKS)/faults
 	$(PYTHON) tests/handoff/bad_lef.py --lef $(HANDOFF_DIR)/pjd.lef --out $(HANDOFF_CHECKS)/faults
@@ -208,6 +246,22 @@ check-handoff-fault: $(HANDOFF_DIR)/pjd.lef tests/handoff/bad_lef.py scripts/che
 	    grep FAIL $${input%.lef}.txt; \
 	    grep -q "$${case#*:}" $${input%.lef}.txt || { echo "error: $$input failed for another reason"; exit 1; }; \
 	    echo "expected failure seen for $$input"; \
+	done
+	faults=$(HANDOFF_CHECKS)/faults; \
+	lines=$$(( $$(grep -n -m 1 '^\*D_NET' $(call handoff_spef,slow) | cut -d : -f 1) + 5000 )); \
+	head -n $$lines $(call handoff_spef,slow) > $$faults/edited_slow.spef; \
+	head -n $$lines $(call handoff_spef,fast) > $$faults/nominal_fast.spef; \
+	sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $$faults/edited_slow.spef > $$faults/nominal_slow.spef; \
+	sed '0,/^1 \(\S*\) \S*$$/s//1 \1 1/' $$faults/nominal_fast.spef > $$faults/edited_fast.spef
+	@for case in $(HANDOFF_SPEF_FAULTS); do \
+	    input=$(HANDOFF_CHECKS)/faults/$${case%%:*}; \
+	    if $(PYTHON) scripts/check_handoff_spef.py --spef slow=$${input}_slow.spef fast=$${input}_fast.spef \
+	            --scale $(HANDOFF_CAP_SCALE) > $$input.txt 2>&1; then \
+	        cat $$input.txt; echo "error: the check passed $${input}_*.spef"; exit 1; \
+	    fi; \
+	    grep FAIL $$input.txt; \
+	    grep -q "$${case#*:}" $$input.txt || { echo "error: $${input}_*.spef failed for another reason"; exit 1; }; \
+	    echo "expected failure seen for $${input}_*.spef"; \
 	done
 
 # phase between ctl_clk and core_clk that the crossing tolerates, in both modes at both corners

@@ -6,9 +6,9 @@ set corners [list $corner]
 set label [corner_label $corner]
 set handoff_dir [setting HANDOFF_DIR build/handoff]
 set_thread_count $thread_count
-read_db $pnr_dir/8_eco.odb
+read_db [setting HANDOFF_DB $pnr_dir/8_eco.odb]
 read_views
-read_spef $pnr_dir/8_eco.spef
+read_spef [setting SPEF $handoff_dir/pjd_$label.spef]
 
 # model constraints
 # the delivered constraints without their driving cells, so that every arc counts from the pin, where the

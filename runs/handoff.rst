@@ -10,12 +10,12 @@ The hand-off views were written from the routed database of layout run rt-9 (``b
   make check-handoff         # 92 s, writes build/handoff/checks (lef.txt, timing.txt)
   make check-handoff-fault   # 92 s, four faulty copies of the abstract
 
-Every figure below comes from ``build/handoff/checks/lef.txt`` and ``timing.txt`` of that run, except two that are marked as read by hand, so the record is brought up to date on another database by running the same targets and copying the tables again. Slack is in ns, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, on the flow's extraction.
+Every figure in the sections from Constraints to Netlist and cell list comes from ``build/handoff/checks/lef.txt`` and ``timing.txt`` of that run, the hand-off of rt-9, except two that are marked as read by hand, so the record is brought up to date on another database by running the same targets and copying the tables again. Slack is in ns, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, on the flow's extraction.
 
 Release 1.0
 ===========
 
-The views of release 1.0 were written by the same targets from the database of layout run rt-10, which ``make signoff SIGNOFF_RELEASE=1`` built from a fresh clone at commit 0c31498 and sign-off run so-6 passed at its release bars. rt-10's routed DEF and netlist are byte for byte those of rt-9. ``make handoff``, ``make check-handoff`` and ``make check-handoff-fault`` passed on it, and the check reports ``checks/timing.txt`` and ``checks/lef.txt`` are identical to those of rt-9, so every table below holds for the release. The four faulty abstracts failed for their own reasons again. The cell-list result of the release views:
+The views of release 1.0 were written by the same targets from the database of layout run rt-10, which ``make signoff SIGNOFF_RELEASE=1`` built from a fresh clone at commit 0c31498 and sign-off run so-6 passed at its release bars. rt-10's routed DEF and netlist are byte for byte those of rt-9. ``make handoff``, ``make check-handoff`` and ``make check-handoff-fault`` passed on it, and the check reports ``checks/timing.txt`` and ``checks/lef.txt`` are identical to those of rt-9, so every table of the hand-off of rt-9 holds for the release as first handed off, on the flow's extraction. The views of release 1.0 now carry the parasitics of the two sign-off corners instead (see Two-corner parasitics). The four faulty abstracts failed for their own reasons again. The cell-list result of the release views:
 
 ::
 
@@ -23,6 +23,63 @@ The views of release 1.0 were written by the same targets from the database of l
   PASS: every master is on the approved list
 
 The GDS of rt-10 has the size of rt-9's stream and differs from it in 1,596 bytes, all in the date fields of the library and cell headers (``cmp -l``), so only its write time differs. The views are not committed. ``manifest.txt`` in the hand-off folder holds the SHA-256 of each delivered file.
+
+Two-corner parasitics
+=====================
+
+The views now carry the parasitics of the two corners at which the block is signed off, in place of the flow's nominal SPEF. ``flow/handoff_spef.tcl`` reads the routed database, sets the cut resistances on the technology layers (Cont 22.0 ohm, Via1 to Via4 20.0, TopVia1 4.0, TopVia2 2.2), and extracts once with the kit's OpenRCX rules (model 0), as sign-off does. The rules are nominal only, so the slow corner's file is that extraction with a capacitance unit of 1.12 pF (maximum RC), and the fast corner's with 0.88 pF (minimum RC). The constraints and the Liberty model of each corner are then written on that corner's SPEF, and ``check-handoff`` times every view of a corner, the clock report included, on its own SPEF. ``scripts/check_handoff_spef.py`` checks each file's units against its corner, that the two files differ in the C_UNIT line alone, and that they hold the nets of the layout's own SPEF.
+
+The layout is taken from ``HANDOFF_LAYOUT``, the path of its database without the extension (``build/pnr/8_eco`` by default). The DEF, netlist and the layout's own SPEF are found beside it, and the GDS is ``pjd.gds`` in the same folder. The targets read the layout as it stands and never rebuild it, and ``check-handoff`` stops when the views were written from another layout.
+
+The hand-off of rt-10 with the two corners was made by the targets of the commit that adds this section, on release 1.0's database (``build/pnr``, whose DEF so-6 read), with four router threads. All three targets passed:
+
+::
+
+  make handoff               # 45 s
+  make check-handoff         # 110 s
+  make check-handoff-fault   # 93 s, four faulty abstracts and two faulty pairs of SPEFs
+
+Sign-off's own SPEFs of so-6, extracted from the same layout, were compared with the delivered ones by ``scripts/check_handoff_spef.py --reference``:
+
+==============================  ==============  =============  ==========
+figure                          hand-off rt-10  so-6           difference
+==============================  ==============  =============  ==========
+nets with parasitics            218,614         218,610        4
+capacitance, maximum RC         2,123.04 pF     2,054.96 pF    +3.31%
+capacitance, minimum RC         1,668.11 pF     1,614.61 pF    +3.31%
+coupling, maximum RC            1,082.85 pF     542.94 pF      +99.4%
+resistance                      38,088.6 kohm   38,269.3 kohm  -0.47%
+``core_clk``, maximum RC        4.12 fF         3.90 fF        +5.7%
+``ctl_clk``, maximum RC         90.10 fF        88.60 fF       +1.7%
+``net9169``, maximum RC         514.81 fF       518.19 fF      -0.7%
+``net12737``, maximum RC        507.25 fF       511.15 fF      -0.8%
+==============================  ==============  =============  ==========
+
+The so-6 totals equal the wire capacitance that so-6 reports at each corner. The four extra nets are the inputs ``s_axil_wstrb[3:0]``, which drive nothing and have no parasitics in sign-off's files. Net by net, the delivered capacitance is 1.083 times sign-off's at the median (1.014 at the tenth percentile, 1.263 at the ninetieth), and the four largest nets agree within 0.8%, so the difference is largest, in proportion, on small nets. The nominal extraction gives every net the capacitance of the flow's own SPEF of rt-10 (the resistance differs in 23 nets, by at most 2.5 ohm), because the flow's rules file and the kit's are identical, so the 3.3% is the difference between the router's extractor and sign-off's. The two split a net's capacitance between ground and its neighbours differently, and the timer grounds the couplings, so only the totals count for the figures below.
+
+Read by hand with the same timer, the functional mode's worst setup at slow is +0.0373 ns on the delivered SPEF and +0.1543 ns on so-6's, and the worst hold at fast is +0.0565 ns on both. With its own timer, so-6 reported +0.401 ns and +0.077 ns.
+
+The timing check on the two-corner views (slack in ns):
+
+=====  ======  =======  =======  ======  ======  =======
+mode   corner  setup    (del.)   hold    (del.)  out gap
+=====  ======  =======  =======  ======  ======  =======
+func   slow    0.0373   0.0373   0.2085  0.2085  0.2646
+func   fast    2.6217   2.6217   0.0565  0.0562  0.1092
+shift  slow    23.5654  23.5654  0.2085  0.2085  0.2646
+shift  fast    26.1786  26.1786  0.0565  0.0562  0.1092
+=====  ======  =======  =======  ======  ======  =======
+
+At the fast corner the delivered constraints make an output port path the worst hold path (+0.0562 ns), since an output loses its common path credit. The check now accepts a delivered worst slack below the mode's own only where it is an output port path and the loss stays within the largest early-late spread of a reference pin. The Liberty models agree with the block within 0.0199 ns at slow and 0.0132 ns at fast, and overstate the setup slack of ``core_rst_n`` by 2.23 ns at slow. The netlist with the delivered SPEF gives the block's slacks at both corners, and the cell-list results are unchanged.
+
+On maximum RC the clock report misses three of the tree's targets at slow, which ``check-clocks`` judges on the flow's extraction: ctl_clk against core_clk is -0.111 ns (target -0.10 to 0.10), and the clock pins of the checkpoint SRAMs of lanes 2 and 3 lead by 1.012 and 1.003 ns (target 0.90 to 1.00). ``check-handoff`` lists them as notes. The phase bounds of ctl_clk against core_clk, computed by hand with ``scripts/clock_phase.tcl`` on each corner's delivered SPEF, are 0.186 ns late and 0.182 ns early at fast, in both modes, against 0.204 and 0.171 ns on the flow's extraction of rt-9.
+
+``check-handoff-fault`` also cuts both SPEFs after their first nets and gives the check two faulty pairs, which fail for their own reasons:
+
+::
+
+  FAIL  units slow: C_UNIT 1 PF, R_UNIT 1 OHM, capacitance at 1.12 of nominal in nominal_slow.spef
+  FAIL  corners fast slow: 2 lines differ: line 12: *C_UNIT 0.88 PF; line 436966: 1 *365983:Q 1
 
 Views
 =====
@@ -37,20 +94,21 @@ file                                          content
 ``pjd_slow_1p08V_125C.lib``                   timing model of the functional mode, slow corner
 ``pjd_fast_1p32V_m40C.lib``                   timing model of the functional mode, fast corner
 ``pjd.v``                                     routed netlist without fill cells
-``pjd.spef``                                  parasitics of the flow's single extraction, used at both corners
+``pjd_slow_1p08V_125C.spef``                  parasitics at maximum RC, slow corner
+``pjd_fast_1p32V_m40C.spef``                  parasitics at minimum RC, fast corner
 ``pjd_func_*.sdc``, ``pjd_shift_*.sdc``       constraints of each mode, one file a corner, port delays as numbers
 ``cell_list_check.txt``                       cell-list check of the routed DEF
 ``manifest.txt``                              SHA-256 of every file above
 ============================================  ==============================================================
 
-The flow extracts once, with the platform's rules at their nominal values, and times both corners on that extraction. The delivered SPEF is that file. Sign-off extracts again with maximum RC at the slow corner and minimum RC at the fast one, and those files are not delivered.
+The hand-offs of rt-9 and of rt-10 before the two-corner parasitics delivered one SPEF (``pjd.spef``), the flow's nominal extraction, which served both corners.
 
 Constraints
 ===========
 
-The constraints of each mode set port budgets against the mean clock arrival at the registers through the sign-off timing procedure ``at_mean_arrival``, which returns a register clock pin near the mean as ``-reference_pin``. A chip's timer has neither the procedure nor that pin. ``scripts/handoff_sdc.tcl`` reads each mode's constraints on the routed block, writes them back with ``write_sdc`` and replaces every reference pin by its clock latency: an input's ``-max`` and an output's ``-min`` take the late arrival, the other two the early one, as the timer does. The latency of the reference pin differs between the corners (core_clk 2.2136 and 2.5118 ns early and late at slow, 1.0238 and 1.1672 ns at fast), so one file serves one mode at one corner. The first lines of each file name the reference pins and their latencies.
+The constraints of each mode set port budgets against the mean clock arrival at the registers through the sign-off timing procedure ``at_mean_arrival``, which returns a register clock pin near the mean as ``-reference_pin``. A chip's timer has neither the procedure nor that pin. ``scripts/handoff_sdc.tcl`` reads each mode's constraints on the routed block, writes them back with ``write_sdc`` and replaces every reference pin by its clock latency: an input's ``-max`` and an output's ``-min`` take the late arrival, the other two the early one, as the timer does. The latency of the reference pin differs between the corners (in the hand-off of rt-9, core_clk 2.2136 and 2.5118 ns early and late at slow, 1.0238 and 1.1672 ns at fast), so one file serves one mode at one corner. The first lines of each file name the reference pins and their latencies.
 
-The block was then timed with each mode's own constraints and, in the columns marked (del.), with the delivered ones. The port columns give the worst slack of the input and output port paths, and the last column the largest loss of an output port:
+In the hand-off of rt-9 the block was then timed with each mode's own constraints and, in the columns marked (del.), with the delivered ones. The port columns give the worst slack of the input and output port paths, and the last column the largest loss of an output port:
 
 =====  ======  =======  =======  ======  ======  =========  ======  ========  ========  =======  =======  =========  ========  ========  =======  =======
 mode   corner  setup    (del.)   hold    (del.)  endpoints  (del.)  in setup  (del.)    in hold  (del.)   out setup  (del.)    out hold  (del.)   out gap
@@ -76,7 +134,7 @@ Once, by hand, the comparison was given a copy of the slow functional file whose
 Liberty
 =======
 
-``scripts/handoff_timing.tcl`` builds a wrapper with the block's ports around one instance of ``pjd``, links it against the delivered Liberty and abstract, reads the delivered functional constraints and reports every port's slack. The block's own port slacks come from the routed database with the same constraints and corner:
+``scripts/handoff_timing.tcl`` builds a wrapper with the block's ports around one instance of ``pjd``, links it against the delivered Liberty and abstract, reads the delivered functional constraints and reports every port's slack. The block's own port slacks come from the routed database with the same constraints and corner (hand-off of rt-9):
 
 ======  ======  ===========  =======  ==========  =======  =====  ===========
 corner  ports   setup block  model    hold block  model    timed  largest gap
@@ -96,14 +154,14 @@ The reset inputs differ by design. The block bounds them by ``set_max_delay -ign
   not compared, bounded without clock latency in the block: core_rst_n setup +5.6148 block, +7.7774 model
   not compared, bounded without clock latency in the block: ctl_rst_n setup +6.9467 block, +9.0163 model
 
-The model thus overstates the setup slack of the reset pins by about the clock latency (2.16 ns at slow), and the block's own figures above stand for them.
+The model thus overstates the setup slack of the reset pins by about the clock latency (2.16 ns on ``core_rst_n`` at slow in the hand-off of rt-9), and the block's own figures above stand for them.
 
-The models were written from the delivered constraints without their ``set_driving_cell`` lines, so that every arc counts from the pin where the chip's own driver takes over. A model written in the same way with the driving cells differs in 0 of 23,660 lines at slow and 0 of 23,897 at fast. The model's arcs are tables over the pin's transition and hold no driver delay of their own, so the choice changes nothing with this timer and stays right with one that would count the driver.
+The models were written from the delivered constraints without their ``set_driving_cell`` lines, so that every arc counts from the pin where the chip's own driver takes over. In the hand-off of rt-9 a model written in the same way with the driving cells differs in 0 of 23,660 lines at slow and 0 of 23,897 at fast. The model's arcs are tables over the pin's transition and hold no driver delay of their own, so the choice changes nothing with this timer and stays right with one that would count the driver.
 
 Clock insertion
 ===============
 
-The model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at zero transition equal the earliest and latest clock pin of the block from an ideal edge at the port, without derates. With the buf_4 drivers and 5% derates of the constraints, and midway between early and late, the same pins give the figures of the clock report (``scripts/clock_report.tcl``, as ``make check-clocks``):
+The model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at zero transition equal the earliest and latest clock pin of the block from an ideal edge at the port, without derates. With the buf_4 drivers and 5% derates of the constraints, and midway between early and late, the same pins give the figures of the clock report (``scripts/clock_report.tcl``, as ``make check-clocks``). In the hand-off of rt-9:
 
 ======  ========  ========  ======  =================  =============  ============  ===================================================
 corner  clock     pin       model   block, ideal edge  block, driven  clock report  clock pin
@@ -123,7 +181,7 @@ The earliest core_clk pin is an SRAM clock pin, which the tree clocks ahead of t
 Abstract
 ========
 
-The abstract is written with every layer that the block uses obstructed over the whole outline, so the chip crosses the block on TopMetal2 alone. ``scripts/check_handoff_lef.py`` compares it with the routed DEF. Each wire point, via, cell corner and SRAM outline of the layout (11,161,039 points) must lie inside an obstruction or pin of its layer.
+The abstract is written with every layer that the block uses obstructed over the whole outline, so the chip crosses the block on TopMetal2 alone. ``scripts/check_handoff_lef.py`` compares it with the routed DEF. Each wire point, via, cell corner and SRAM outline of the layout (11,161,039 points in rt-9 and rt-10) must lie inside an obstruction or pin of its layer.
 
 ::
 
@@ -150,7 +208,7 @@ Directions, layers and shapes of all pins, and obstructions on Metal1, Metal3, M
 Netlist and cell list
 =====================
 
-The delivered netlist was linked against the restricted library and the SRAM views at each corner, and timed with the delivered SPEF and functional constraints:
+In the hand-off of rt-9 the delivered netlist was linked against the restricted library and the SRAM views at each corner, and timed with the delivered SPEF and functional constraints:
 
 ======  ================  =======  ============  =======  ===========  =======  ================  =======
 corner  instances, block  netlist  setup, block  netlist  hold, block  netlist  endpoints, block  netlist
@@ -159,13 +217,13 @@ slow    218239            218239   0.2648        0.2648   0.2038       0.2038   
 fast    218239            218239   2.5864        2.5864   0.0577       0.0577   81490             81490
 ======  ================  =======  ============  =======  ===========  =======  ================  =======
 
-The routed block holds 421,081 instances, of which 202,842 are fill cells that the netlist leaves out. The cell-list check passed on the routed DEF (421,081 instances of 50 masters) and on the delivered netlist (218,239 instances of 46 masters).
+The routed block of rt-9 and rt-10 holds 421,081 instances, of which 202,842 are fill cells that the netlist leaves out. The cell-list check passed on the routed DEF (421,081 instances of 50 masters) and on the delivered netlist (218,239 instances of 46 masters).
 
 Not checked
 ===========
 
 - The GDS is the flow's stream of rt-9, copied unchanged. It was not compared with the rt-8 stream that so-5 passed, and DRC and LVS were not run again on it.
-- The delivered timing rests on the flow's nominal extraction, not on sign-off's corner extractions, so its slack differs from so-5's (which reported +0.401 ns setup at slow on rt-8).
+- The delivered timing rests on the hand-off's own extraction at the two corners, which holds 3.3% more capacitance than sign-off's (see Two-corner parasitics), and on the router's timer, so its slack differs from so-6's (+0.401 ns setup at slow on rt-10).
 - The abstract was not placed in a chip. Whether the chip's grid can drop TopVia2 onto the supply straps through the TopMetal1 obstruction, and whether the router reaches the pins through the obstructions at the edge, were not tried. The antenna figures in the abstract were not checked.
 - The model covers the functional mode only. No typical-corner views were written.
 - The model's arcs were compared through the port slacks of one set of constraints, not arc by arc, and not at other port transitions or loads.

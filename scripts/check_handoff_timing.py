@@ -145,9 +145,18 @@ def main():
                                  open(sdc).read(), re.M)
             report.check(not outside, item, f"{os.path.basename(sdc)} sources nothing and names no timing procedure "
                          "or reference pin" + (f"; found {outside[0].strip()}" if outside else ""))
-            for key in ("setup", "hold"):
-                report.check(abs(float(own[key]) - float(delivered[key])) <= SAME, item,
-                             f"worst {key} {own[key]} own, {delivered[key]} delivered")
+            # an output port path, which loses its common path credit below, may become the worst one, but
+            # never by more than the largest early-late spread of a reference pin
+            credit = max(references.values(), default=0.0)
+            for key, index in (("setup", 1), ("hold", 2)):
+                output = worst(delivered["ports"], "output", index)
+                expected = float(own[key])
+                if output is not None and expected - credit - SAME <= output < expected:
+                    expected = output
+                at_output = abs(expected - float(own[key])) > SAME
+                report.check(abs(expected - float(delivered[key])) <= SAME, item,
+                             f"worst {key} {own[key]} own, {delivered[key]} delivered"
+                             + (f", at the output port path of {output:+.4f}" if at_output else ""))
             for key in ("setup_violations", "hold_violations"):
                 report.check(own[key] == delivered[key], item, f"{key.replace('_', ' ')} {own[key]} own, {delivered[key]} delivered")
             own_inputs = set(own["input_endpoints"].split())
@@ -241,9 +250,14 @@ def main():
         clocks = figures[f"clocks_{corner}"]["clocks"]
         try:
             registers, sram = clock_report(os.path.join(args.checks, f"clocks_{corner}.txt"))
+            missed = [line.split(None, 1)[1] for line in open(os.path.join(args.checks, f"clocks_{corner}.txt"))
+                      if line.startswith("FAIL")]
         except OSError as error:
             report.check(False, f"clocks {corner}", f"no clock report: {error}")
-            registers, sram = {}, None
+            registers, sram, missed = {}, None, []
+        for line in missed:
+            print(f"note  clocks {corner}: outside the tree's target, which check-clocks judges on the flow's extraction: "
+                  f"{' '.join(line.split())}")
         for clock in sorted({key[0] for key in clocks}):
             if clock not in registers:
                 report.check(False, f"clocks {corner} {clock}", "not in the clock report")

@@ -7,6 +7,8 @@ set label [corner_label $corner]
 set job [setting HANDOFF_JOB block]
 set handoff_dir [setting HANDOFF_DIR build/handoff]
 set figures [setting FIGURES /dev/stdout]
+set database [setting HANDOFF_DB $pnr_dir/8_eco.odb]
+set spef [setting SPEF $handoff_dir/pjd_$label.spef]
 set_thread_count $thread_count
 
 # an unconstrained port reads as none
@@ -47,9 +49,9 @@ if {$job eq "block"} {
         set sdc_file $handoff_dir/pjd_[setting MODE func]_$label.sdc
     }
     set ::clock_tree_built 1
-    read_db $pnr_dir/8_eco.odb
+    read_db $database
     read_views
-    read_spef $pnr_dir/8_eco.spef
+    read_spef $spef
     read_timing
     set fill 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -61,7 +63,7 @@ if {$job eq "block"} {
     read_views
     read_verilog $handoff_dir/pjd.v
     link_design pjd
-    read_spef $handoff_dir/pjd.spef
+    read_spef $spef
     read_sdc $handoff_dir/pjd_func_$label.sdc
     write_figures $figures [llength [get_cells *]]
 } elseif {$job eq "model"} {
@@ -92,18 +94,18 @@ if {$job eq "block"} {
     write_figures $figures [llength [get_cells *]]
 } elseif {$job eq "drivers"} {
     # a model written with the driving cells of the delivered constraints, to show what leaving them out changes
-    read_db $pnr_dir/8_eco.odb
+    read_db $database
     read_views
-    read_spef $pnr_dir/8_eco.spef
+    read_spef $spef
     read_sdc $handoff_dir/pjd_func_$label.sdc
     write_timing_model -library_name pjd_$label [file rootname $figures].lib
 } elseif {$job eq "clocks"} {
     # earliest and latest clock pin of each clock as the model counts them, from an ideal edge at the port
     # without derates, and again with the drivers and derates of the delivered constraints, midway between
     # early and late as the clock report counts them
-    read_db $pnr_dir/8_eco.odb
+    read_db $database
     read_views
-    read_spef $pnr_dir/8_eco.spef
+    read_spef $spef
     read_sdc $handoff_dir/work/pjd_func_${label}_model.sdc
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
