@@ -104,3 +104,78 @@ Second review
      - serious
      - The DQT in force when a component first appears in an SOS is recorded and loaded into a slot of that component.
      - bench case dqt_redef
+
+Read bound review
+=================
+
+The change of release 1.1 (Read bound, in the specification's Read port section) was reviewed against the requirements and the change's plan alone, before its RTL was written. The cases worked without a fault were the header unit and a lane at every SRC_LEN modulo 8, EOI in the last beat and split across the last two beats, a file ending on and one beat after a 4 KB boundary, a DECODE window ending on the last MCU row, more scans than lanes, an abort while a shortened request waits or a shortened burst is owed, the 4 KB rule, throughput, and the width and latency of the new register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A lane asks in the cycle of a seek. Its request then stands with a length sized for the old position and goes out at the new one, past the file's end or across 4 KB.
+     - serious as reported
+     - No fault in the design: a lane never asks in the cycle of a seek, and ``rd_addr`` is the position register. The specification now says both.
+     - read-bound check in every bench run, cases last_beat5 (reloads between passes) and last_beat6 (restart)
+   * - E2
+     - A lane asks in the cycle after a seek while the grant of its withdrawn request arrives, so two bursts are owed and a 4-bit owed count wraps.
+     - serious as reported
+     - No fault: a lane never asks in a cycle in which a grant arrives, the room rule counts only beats that will be kept, the owed count has 6 bits and at most four bursts (32 beats) are outstanding. The specification states the rule.
+     - stalls and scans runs, which restart lanes under random read latency
+   * - E3
+     - A grant seen in the cycle of a seek: the plan did not say whether the grant or the seek sets the position, nor whether its beats are dropped.
+     - moderate
+     - Specified as built: a seek always sets the position, and every beat then owed, that grant included, is dropped.
+     - stalls and scans runs; no directed case places a grant in a chosen cycle
+   * - E4
+     - If the arbiter copied the address after the grant, or while ARVALID waits, a request decided in a seek's cycle would go out at the new position.
+     - moderate
+     - Specified as built: the arbiter decides only while its AR register is free, copies address and length in the decision cycle, and the requester sees ``rd_gnt`` one cycle later.
+     - read-bound check in every run, stalls run (ARREADY held low)
+   * - E5
+     - A file that ends in the last beat of the address space: the lane's position wraps to 0 and reads from address 0.
+     - moderate
+     - The lanes count the beats left to the end of the file instead of comparing addresses (a change made after the ECO's first run, for timing), so the bound does not depend on where the file lies.
+     - not tested at the top of the address space: the bench places files far from it
+   * - E6
+     - The new register takes its clock from the nearest register, which may be gated, and loads only with that register's enable, so the bound lags a command.
+     - serious
+     - The ECO clocks its new registers from copies of the leaf buffer of an ungated core_clk register that the patched netlist clocks from the same port, and takes the reset from a register with the same reset, after placement.
+     - ECO run record, the ECO's equivalence proofs and sign-off's equiv and rtl checks
+   * - E7
+     - Twenty-nine new flops on one clock leaf break its fanout, slew and capacitance limits.
+     - moderate
+     - Seen: nearly every clock leaf already has eight sinks. The new registers hang in groups of at most eight on new leaf buffers, each a copy of a nearby leaf buffer on that buffer's own input net, where that net has room for one more load.
+     - ECO run record (leaf of each new flop), sign-off electrical and clocks
+   * - E8
+     - A clock-gate enable that the patch changes is not rebuilt, so a gated register keeps its old load condition.
+     - moderate
+     - The comparison folds each register's clock-gate enable into its next state, and a register whose clock or gate changes stops the stage. The changed registers are ungated in both netlists.
+     - ECO cone report
+   * - E9
+     - Two syntheses map unchanged logic differently, so a comparison by cells reports unchanged registers as changed.
+     - moderate
+     - Seen: 27,646 of 84,563 inputs differed by structure. Registers, macro inputs and ports are compared by value on 2,048 random patterns, a quarter of them sparse and a quarter dense so that wide comparisons come near equality, and the registers that the patch names are rebuilt whether or not the patterns show a change. Any other change stops the stage, and the equivalence proofs close what patterns cannot.
+     - ECO cone report, the ECO's equivalence proofs
+   * - E10
+     - Clustered new flops all join one chain, a core_clk flop may land among ctl_clk flops, and the scan enable of the new flops is not given.
+     - moderate
+     - Each new flop goes in front of the nearest core_clk flop whose predecessor is a core_clk flop, on a chain within three flops of the shortest, and takes its scan enable from the register that lends its clock. The patch removes no register, and a removed one would stop the stage.
+     - scan shift simulation through every chain of the ECO netlist, floorplan check of chain lengths
+   * - E11
+     - A core reset or an abort while a shortened burst is owed: the plan did not say what happens to owed beats.
+     - moderate
+     - As specified for release 1.0: core_rst_n also resets the AXI segment, so no burst is owed across a core reset, and an abort lets owed beats arrive and drops them. The header unit takes its request back when its walk stops.
+     - case last_beat7 in the axi_errors run (write error while the shortened burst is owed) and the core_reset run (reset two cycles after its AR handshake)
+   * - E12
+     - The plan's size estimate assumed eight lanes, and the ECO's goals had no numbers.
+     - minor
+     - The block has four lanes. The goals are numbers in the ECO's configuration, derived from the edits before the run, and release cells are never resized.
+     - ECO run record, sign-off goals

@@ -25,6 +25,13 @@ scan_out[7:0]          out            scan chain outputs
 
 The AXI4 masters carry no ID, size, burst, cache, protection, lock, QoS, region or user signals. The defaults apply: bursts are INCR of the bus width, and every write strobe is set. ARLEN is 0 to 7. AWLEN is always 7, and every AWADDR is 64-byte aligned. RREADY is high whenever the core is out of reset, since a read is issued only with room for all its data. BREADY is high whenever the core is out of reset. The masters never issue a transfer while the core is in reset.
 
+Reads
+=====
+
+The read master reads only inside the file. No AR request covers a beat past the last beat of the file, the 8-byte beat that holds byte ``SRC_ADDR + SRC_LEN - 1``, and a burst that would cross it is shortened to end on it. The bytes of that beat after the last byte are read but never decoded. Inside the file the order and number of reads is free: a lane prefetches up to eight beats past the end of its scan's data, and a restart reads its stretch of the file again. Every burst holds 1 to 8 beats and never crosses a 4 KB boundary. A read response other than OKAY ends the command with RDERR where the beat is used: by the header unit, or by a lane up to its scan's end marker. A lane drops the beats that it prefetched past that marker, error or not.
+
+In release 1.0 only the header unit keeps to the file. Its lanes read up to eight beats past the beat that holds their scan's end marker, which for the last scan lies past the file (the integration notes' Errata).
+
 Registers
 =========
 

@@ -188,6 +188,17 @@ rd_gnt          in     the request is accepted in this cycle
 
 A requester asks only for bursts it has room for, so R data never waits. Read data comes back in request order on one broadcast bus: ``rd_data[63:0]``, ``rd_valid``, ``rd_id[3:0]``, ``rd_last``, ``rd_err`` (response not OKAY). A requester takes the beats whose ``rd_id`` is its index. The top may add pipeline stages to the broadcast. Grant order: urgent requests first, then the header unit, then the lanes in round robin. At most four bursts are outstanding. A burst never crosses a 4 KB boundary.
 
+The arbiter decides a grant only while its AR register is free. In the cycle of the decision it copies the granted address and length into that register, which holds them until ARREADY, and the requester sees ``rd_gnt`` in the next cycle. A request stands until it is granted or until its requester takes it back. The header unit takes its request back when its walk stops. A lane takes its request back at an abort and at a seek (lane load, Huffman table load, checkpoint restart, abort). A grant decided in the cycle of a seek still arrives in the next cycle and is counted, and its beats are dropped. A withdrawn request is never issued later. A lane never asks in the cycle of a seek or in a cycle in which a grant arrives. At a seek the position is always set, and every beat then owed, a grant seen in that cycle included, is dropped when it arrives. The room rule counts only the beats that will be kept, so the beats owed by a lane, dropped ones included, stay within the four bursts that may be outstanding.
+
+Read bound
+----------
+
+No read request, from a lane or from the header unit, covers a beat past the last beat of the file, the 8-byte beat that holds byte ``SRC_ADDR + SRC_LEN - 1``. A burst that would cross it is shortened to end on it. The header unit counts the beats of the file, ``ceil(SRC_LEN / 8)``, latched at every START, less those it has asked for, and gives that count of the whole file to the lanes (``file_beats``). Each lane keeps the beats left from its position (``left_q``): a seek sets it to ``file_beats`` less the beat offset of the new position, or to zero past the file, and each grant lowers it by the burst's length. A lane asks for ``min(8, room, beats to the 4 KB page, left_q)`` beats and does not ask while ``left_q`` is zero.
+
+Every command starts with the header unit's marker walk, which ends in TRUNC unless EOI lies inside the file, so the end marker of every scan that a lane decodes lies inside the file. A lane therefore never needs a byte past the last byte. Past its scan's end marker the bit reader supplies zero bits, and the bytes of the last beat that follow the last byte lie past EOI and are never decoded. A lane still prefetches up to eight beats past the beat that holds its scan's end marker where the file goes on, so reads past a scan's end inside the file remain. The error codes keep their causes.
+
+Release 1.0 bounds only the header unit's reads. Its lanes read up to eight beats past the beat that holds their scan's end marker, past the file for the last scan (the integration notes' Errata).
+
 Lane load
 ---------
 

@@ -1,0 +1,60 @@
+==========================
+Read bound (release 1.1)
+==========================
+
+Release 1.0 lets a lane's prefetch read past the end of the file. Release 1.1 keeps every read of the read master inside the file. The change is made as a functional ECO on the signed-off database of release 1.0, whose RTL, testbench and stage scripts stay as they are. This document gives the change to the specification, the change to the RTL and the way the change is mapped onto the routed database.
+
+Behaviour of release 1.0
+========================
+
+The file lies at SRC_ADDR (8-byte aligned) and holds SRC_LEN bytes, 1 to 4 MiB. Its last byte is at ``SRC_ADDR + SRC_LEN - 1``, and the last beat is the 8-byte beat that holds it.
+
+Every command starts with the header unit's marker walk, which reads the file from SOI to EOI before any lane is loaded. A walk that reaches SRC_LEN before EOI ends the command with TRUNC, so every lane that is loaded decodes a scan whose end marker (the first ``FFxx`` with xx not 00 in its entropy-coded data) lies inside the file. The header unit asks for bursts of one to four beats inside one 32-byte aligned group and counts the beats left to the end of the file, ``ceil(SRC_LEN / 8)`` less those already asked for, so it never asks for a beat past the last beat.
+
+A lane reads its scan through a fetch unit with a store of eight beats. The unit asks for a burst when it is enabled, holds no request, and has room for at least four beats, owed beats included. The burst is eight beats, cut to the room and to the 4 KB page. The request (``rd_req``, ``rd_addr[31:3]``, ``rd_len[2:0]``, ``rd_urgent``) stands in registers until the arbiter grants it. The arbiter decides in one cycle from the requests as they stand, and the requester sees ``rd_gnt`` in the next cycle. The unit stops asking once the end marker of its scan has entered the bit reader's window, so it can ask for up to eight beats past the beat that holds the marker. For the last scan, whose marker is EOI, that is up to 71 bytes past the last byte of the file. A seek (lane load, checkpoint restart, Huffman table load, abort) moves the stream position and marks owed beats, and a request still waiting for its grant, as stale, so their data is dropped. The waiting request then stays up and is issued at the new position with the length computed for the old one.
+
+Specification change
+====================
+
+The following is added to the specification (Read port, and the interface's requests that meet):
+
+- No read request of the read master, from a lane or from the header unit, covers a beat past the last beat of the file. A burst that would cross it is shortened to end on it. Bursts still never cross a 4 KB boundary and still hold 1 to 8 beats.
+- A lane still prefetches past the end marker of its scan, up to eight beats, where the file goes on. Reads past a scan's end inside the file remain.
+- Past the last beat, a bit reader is given nothing. Because every loaded scan ends with a marker inside the file, a lane never needs a byte past the last byte: after the marker the bit reader supplies zero bits as before. The bytes of the last beat that follow the last byte are read, lie past EOI, and are never decoded.
+- TRUNC, RDERR, SIZE and every other error code keep their causes and their detection. A file that TRUNC ends is still walked by the header unit alone.
+- A requester's request stands until it is granted, or until its requester takes it back at a seek or an abort. A grant that the arbiter decided in the cycle of the seek still arrives in the next cycle and is counted, and its data is dropped. A withdrawn request is never issued later.
+- Throughput is unchanged: the workload keeps 64.00 cycles a block at read latency 40, and a DECODE alone is no slower than in release 1.0.
+
+Release 1.0 keeps its erratum (reads up to 71 bytes past the file, and the integration notes' request of 128 readable bytes after the file). Release 1.1 has neither.
+
+RTL change
+==========
+
+The change is a patch to four files, applied by make to a copy of the RTL. Its first form compared each lane's position with a register holding the address of the last beat. On the layout that comparison, a 30-bit subtraction followed by the burst cut, missed setup by 0.86 ns after repair (the ECO's first run), so each lane now counts the beats left instead.
+
+``pjd_header``
+  Gives its count of the file's beats, ``ceil(SRC_LEN / 8)``, which it latches at every START and already uses for its own bound, to the lanes on a new output ``file_beats[19:0]``.
+
+``pjd`` and ``pjd_lane``
+  Pass ``file_beats`` to every lane's fetch unit.
+
+``pjd_lane_fetch``
+  A new register ``left_q[19:0]`` holds the beats of the file from the position on. A seek sets it to ``file_beats`` less the beat offset of the new position (zero where that offset lies past the file), and a grant with ``stale_q`` clear lowers it by the burst's length, as it moves the position. The unit does not ask while ``left_q`` is zero, and cuts the burst to ``left_q`` after the cuts for room and page. At a seek a waiting request is taken back (``req_q`` cleared), and ``stale_q`` is set for exactly one cycle when a request was waiting and not granted in the seek's cycle, so that a grant decided in that cycle is counted and its beats dropped. The unit never asks in the cycle of a seek or in a cycle in which a grant arrives.
+
+The arbiter and the bit reader are not changed. The changed registers are, in each of the four lanes, ``req_q``, ``len_q[2:0]``, ``urgent_q`` and ``stale_q``, and the new ones are the 20 bits of ``left_q`` in each lane, 80 in all. Because the count does not depend on addresses, a file may end anywhere in the address space.
+
+Mapping onto the routed database
+================================
+
+The ECO is a scripted stage on release 1.0's routed database (after its repair round), written to a folder of its own, so that release 1.0's database stays as it is. Its steps follow the review (Design review, Read bound review).
+
+#. The patched RTL is synthesized with the same script, library and settings as release 1.0. This netlist is the ECO's synthesized netlist for sign-off.
+#. The two synthesized netlists are compared by value. Every register input, macro input and output port of both is evaluated on 2,048 random patterns at the registers, ports and macro outputs, a quarter of them sparse and a quarter dense, with each register's clock-gate enable folded into its next state. An input whose values differ, or that only the patched netlist has, is changed. The registers that the patch names are rebuilt whether or not the patterns show a change, and any other change stops the stage. A register that one synthesis keeps and the other drops is left as the layout has it when no input that reads it changes.
+#. In a copy of the routed database, each changed register's data input is cut from its old net, its whole cone is created from the patched netlist under new names (``eco_``), joined to the layout's nets of the registers, ports and macro pins at its leaves, and the register is joined to it. New registers are created as the flow's scan flop under their synthesized names.
+#. The release's gates that then drive nothing are removed. The list is computed from the layout's netlist with the edits, and the stage stops if a listed gate still drives a cell that stays.
+#. The new cells are placed at the mean of the cells they connect to and legalized by the detailed placer, with every release cell locked.
+#. The clock leaves of the tree are full at the library's fanout limit of eight, so the new registers are clocked in groups of eight or fewer by new leaf buffers (``eco_clock_buffer_N``). Each is a copy of the nearest leaf buffer of a register that the patched netlist clocks from the same port, driven from that buffer's input net where that net has room for one more load. Reset and scan enable come from the nearest register with the same reset.
+#. Each new register goes into a scan chain in front of the nearest core_clk flop whose scan input comes from a core_clk flop, on a chain no more than three flops longer than the shortest.
+#. The stage routes incrementally (the wires of nets whose pins changed are removed and routed again), repairs design rules and timing at both corners with the release's cells held (only new cells are sized, and otherwise buffers are added), repairs antennas, refills the gaps with fill cells and writes the database, DEF, netlist and parasitics. The GDS is streamed from the DEF as for release 1.0. Placement of the whole design is not run again.
+
+The ECO has its own sign-off configuration: the same locked limits, the patched RTL and testbench, the resynthesized netlist as its synthesized netlist, and a frozen table that starts from release 1.0's routed DEF and keeps pins, pin order, outline, placement and the clock tree, except for the cells that the ECO adds (``eco_*`` and the new registers) and the gates that it removes. The exceptions are generated with the edits and committed, and the stage stops if they are stale. Its goals bound the cells added, removed and moved and the nets rerouted, from the edits before the run.
