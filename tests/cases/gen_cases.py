@@ -495,13 +495,45 @@ def corrupt_cases():
     ]
 
 
+def y_last_script():
+    S = enc.Scan
+    return [S((0, 1, 2)), S((1,), 1, 63), S((2,), 1, 63), S((0,), 1, 63)]
+
+
+def last_beat_case(used, width, height, script, seed, second=None, note=""):
+    # a COM segment in the header pads the file until its last beat holds the given number of bytes
+    frame, coefs, qtables = own_image(width, height, True, 80, seed=seed)
+    bare = enc.encode(frame, coefs, qtables, script, header=[enc.segment(0xFE, b"")])
+    pad = (used - len(bare)) % 8
+    data = enc.encode(frame, coefs, qtables, script, header=[enc.segment(0xFE, b"\x00" * pad)])
+    assert (len(data) - 1) % 8 + 1 == used and data[-2:] == b"\xFF\xD9"
+    command = model.INDEX if second else model.INDEX | model.DECODE
+    return Case(f"last_beat{used}", data, command=command, second=second, note=note)
+
+
+def last_beat_cases():
+    # the last beat of each file holds 1 to 8 of its bytes. from 3 on, the last scan's data ends in
+    # that beat beside EOI
+    return [
+        last_beat_case(1, 32, 32, simple_script(), 40, note="EOI split, 0xFF ends a beat and 0xD9 alone in the last"),
+        last_beat_case(2, 32, 32, y_last_script(), 41, note="EOI alone at the end of the last beat, Y AC scan last"),
+        last_beat_case(3, 32, 32, simple_script(), 42, note="last scan ends in the last beat"),
+        last_beat_case(4, 32, 32, y_last_script(), 43, note="last scan ends in the last beat, Y AC scan last"),
+        last_beat_case(5, 48, 32, eight_scan_script(), 44, note="eight scans in two passes, more than the lanes"),
+        last_beat_case(6, 32, 48, simple_script(), 45, second=(model.DECODE, 1, 2),
+                       note="INDEX, then DECODE of MCU rows 1 and 2 of 3"),
+        last_beat_case(7, 32, 32, y_last_script(), 46, note="read error and core reset during the shortened burst"),
+        last_beat_case(8, 32, 32, simple_script(), 47, note="file placed to end on a 4 KB boundary and one beat past"),
+    ]
+
+
 def all_cases():
     cases = [
         case_default_420(), case_default_444(), case_workload(), case_scans16(), case_wide1024(),
         case_narrow48(), case_refine93(), case_odd_pad(), case_eobrun_rows(), case_stuffed_ckpt(),
         case_window(), case_huff176(), case_dqt_redef(), case_dc_walk(), case_refine_al(), case_stuffed_far(),
     ]
-    return cases + corrupt_cases()
+    return cases + corrupt_cases() + last_beat_cases()
 
 
 def run_case(case):
