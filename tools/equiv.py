@@ -81,6 +81,9 @@ def main():
     parser.add_argument("--golden-netlist",
                         help="an earlier netlist of the flow in place of the RTL; registers are then paired one to one")
     parser.add_argument("--mem", type=int, default=12, help="memory limit of the proof in GB")
+    parser.add_argument("--resynthesized", action="store_true",
+                        help="the golden netlist comes from another synthesis: clock gates are compared as the "
+                             "enables they stand for, and registers that nothing reads may be left out")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -188,8 +191,12 @@ def prove(args, work, top, clocks, libs, constants, golden_x, hints, paired):
         "coarse_cells: false" if paired else "coarse_cells: true",
         f"clock: [{', '.join(quote(clock) for clock in clocks)}]",
         # inferred gates are proved as the enables they replace; two netlists of the flow hold the same gates
-        "clock_gates: as_cells" if paired else "clock_gates: as_enables",
+        "clock_gates: as_cells" if paired and not args.resynthesized else "clock_gates: as_enables",
     ]
+    # another synthesis may split an enable differently between a gate and a multiplexer, and keep a
+    # register that this one found unobservable
+    if paired and args.resynthesized:
+        lines.append("unread: spare")
     # the layout copies a clock gate for the SRAMs' early clock branch
     if paired:
         lines.append("cloned_gates: allow")
