@@ -152,7 +152,7 @@ The change of release 1.1 (Read bound, in the specification's Read port section)
    * - E7
      - Twenty-nine new flops on one clock leaf break its fanout, slew and capacitance limits.
      - moderate
-     - Seen: nearly every clock leaf already has eight sinks. The new registers hang in groups of at most eight on new leaf buffers, each a copy of a nearby leaf buffer on that buffer's own input net, where that net has room for one more load.
+     - Seen: nearly every clock leaf already has eight sinks, and so do the leaves of the reset and scan-enable trees. The new registers take clock, reset and scan enable in groups of at most eight from new leaf drivers, each a copy of a nearby leaf driver on that driver's own input net, where that net has room for one more load.
      - ECO run record (leaf of each new flop), sign-off electrical and clocks
    * - E8
      - A clock-gate enable that the patch changes is not rebuilt, so a gated register keeps its old load condition.
@@ -179,3 +179,38 @@ The change of release 1.1 (Read bound, in the specification's Read port section)
      - minor
      - The block has four lanes. The goals are numbers in the ECO's configuration, derived from the edits before the run, and release cells are never resized.
      - ECO run record, sign-off goals
+
+Second read bound review
+========================
+
+After the ECO's first run the lanes' bound was changed from an address comparison to a count of the beats left (Read bound, RTL change), and the changed plan was reviewed again in the same way. Worked without a fault: every SRC_LEN modulo 8 from a seek at byte 0, inside the last beat and past the file, a seek to an offset that is not a multiple of 8, a grant decided in a seek's cycle, consecutive seeks, the count never going below zero, the widths, a new SRC_LEN after an earlier command, a DECODE alone, both resets, the 4 KB rule, throughput, and the scan insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The plan called the lanes' ``file_beats`` the header unit's count of beats less those asked for. Such a count is zero by the first lane load, so no lane would ever ask.
+     - serious as reported
+     - No fault in the design: ``file_beats`` is the header unit's register ``file_beats_q``, loaded at the start of every command and never lowered, and the header's own bound is a separate counter. The specification now says so.
+     - every bench case, whose lanes all load after a full walk, and the runs that decode several files of different lengths in turn
+   * - F2
+     - A seek in the cycle in which a grant arrives: the plan gave no priority between the seek's load of the count and the grant's decrement, and did not say that the grant's beats are dropped.
+     - serious as reported
+     - Specified as built: the seek sets position and count, and the grant's beats join the owed beats and are dropped.
+     - stalls and scans runs (random read latency with restarts); no directed case places a grant in a chosen cycle
+   * - F3
+     - Synthesis may put the new count behind a new clock gate, which the ECO does not build, or change the enable of a release gate.
+     - serious as reported
+     - The comparison stops the stage for a new register behind a clock gate or a changed register whose gate or enable changes. In the patched netlist the count and the changed registers are clocked straight from core_clk, as in the layout.
+     - ECO cone report
+   * - F4
+     - Buffers that repair adds are neither ``eco_`` cells nor in the generated exceptions, so the frozen check or the goal on added cells fails.
+     - moderate
+     - Every cell that repair adds is renamed with the ``eco_`` prefix, which the exceptions cover, and the goals state their margin for repair.
+     - ECO run record, sign-off frozen and goals

@@ -193,7 +193,7 @@ The arbiter decides a grant only while its AR register is free. In the cycle of 
 Read bound
 ----------
 
-No read request, from a lane or from the header unit, covers a beat past the last beat of the file, the 8-byte beat that holds byte ``SRC_ADDR + SRC_LEN - 1``. A burst that would cross it is shortened to end on it. The header unit counts the beats of the file, ``ceil(SRC_LEN / 8)``, latched at every START, less those it has asked for, and gives that count of the whole file to the lanes (``file_beats``). Each lane keeps the beats left from its position (``left_q``): a seek sets it to ``file_beats`` less the beat offset of the new position, or to zero past the file, and each grant lowers it by the burst's length. A lane asks for ``min(8, room, beats to the 4 KB page, left_q)`` beats and does not ask while ``left_q`` is zero.
+No read request, from a lane or from the header unit, covers a beat past the last beat of the file, the 8-byte beat that holds byte ``SRC_ADDR + SRC_LEN - 1``. A burst that would cross it is shortened to end on it. The header unit latches the number of beats in the file, ``ceil(SRC_LEN / 8)``, at the start of every command (``file_beats_q``, which no read changes), bounds its own reads by a separate count of the beats it has not yet asked for, and gives ``file_beats`` to the lanes. Each lane keeps the beats left from its position (``left_q``): a seek sets it to ``file_beats`` less the beat offset of the new position, or to zero past the file, and each grant that is not stale lowers it by the burst's length. A seek takes priority over a grant that arrives in its cycle, whose beats are then owed and dropped. A lane asks for ``min(8, room, beats to the 4 KB page, left_q)`` beats and does not ask while ``left_q`` is zero.
 
 Every command starts with the header unit's marker walk, which ends in TRUNC unless EOI lies inside the file, so the end marker of every scan that a lane decodes lies inside the file. A lane therefore never needs a byte past the last byte. Past its scan's end marker the bit reader supplies zero bits, and the bytes of the last beat that follow the last byte lie past EOI and are never decoded. A lane still prefetches up to eight beats past the beat that holds its scan's end marker where the file goes on, so reads past a scan's end inside the file remain. The error codes keep their causes.
 

@@ -33,13 +33,13 @@ RTL change
 The change is a patch to four files, applied by make to a copy of the RTL. Its first form compared each lane's position with a register holding the address of the last beat. On the layout that comparison, a 30-bit subtraction followed by the burst cut, missed setup by 0.86 ns after repair (the ECO's first run), so each lane now counts the beats left instead.
 
 ``pjd_header``
-  Gives its count of the file's beats, ``ceil(SRC_LEN / 8)``, which it latches at every START and already uses for its own bound, to the lanes on a new output ``file_beats[19:0]``.
+  Gives its register ``file_beats_q``, the number of beats in the file, ``ceil(SRC_LEN / 8)``, which it loads at the start of every command and which no read changes, to the lanes on a new output ``file_beats[19:0]``. Its own bound is a separate count of the beats it has not yet asked for.
 
 ``pjd`` and ``pjd_lane``
   Pass ``file_beats`` to every lane's fetch unit.
 
 ``pjd_lane_fetch``
-  A new register ``left_q[19:0]`` holds the beats of the file from the position on. A seek sets it to ``file_beats`` less the beat offset of the new position (zero where that offset lies past the file), and a grant with ``stale_q`` clear lowers it by the burst's length, as it moves the position. The unit does not ask while ``left_q`` is zero, and cuts the burst to ``left_q`` after the cuts for room and page. At a seek a waiting request is taken back (``req_q`` cleared), and ``stale_q`` is set for exactly one cycle when a request was waiting and not granted in the seek's cycle, so that a grant decided in that cycle is counted and its beats dropped. The unit never asks in the cycle of a seek or in a cycle in which a grant arrives.
+  A new register ``left_q[19:0]`` holds the beats of the file from the position on. A seek sets it to ``file_beats`` less the beat offset of the new position (zero where that offset lies past the file), and a grant with ``stale_q`` clear lowers it by the burst's length, as it moves the position. A seek takes priority over a grant that arrives in its cycle: the position and the count take the seek's values, and the grant's beats are owed and dropped. The unit does not ask while ``left_q`` is zero, and cuts the burst to ``left_q`` after the cuts for room and page. At a seek a waiting request is taken back (``req_q`` cleared), and ``stale_q`` is set for exactly one cycle when a request was waiting and not granted in the seek's cycle, so that a grant decided in that cycle is counted and its beats dropped. The unit never asks in the cycle of a seek or in a cycle in which a grant arrives.
 
 The arbiter and the bit reader are not changed. The changed registers are, in each of the four lanes, ``req_q``, ``len_q[2:0]``, ``urgent_q`` and ``stale_q``, and the new ones are the 20 bits of ``left_q`` in each lane, 80 in all. Because the count does not depend on addresses, a file may end anywhere in the address space.
 
@@ -53,8 +53,8 @@ The ECO is a scripted stage on release 1.0's routed database (after its repair r
 #. In a copy of the routed database, each changed register's data input is cut from its old net, its whole cone is created from the patched netlist under new names (``eco_``), joined to the layout's nets of the registers, ports and macro pins at its leaves, and the register is joined to it. New registers are created as the flow's scan flop under their synthesized names.
 #. The release's gates that then drive nothing are removed. The list is computed from the layout's netlist with the edits, and the stage stops if a listed gate still drives a cell that stays.
 #. The new cells are placed at the mean of the cells they connect to and legalized by the detailed placer, with every release cell locked.
-#. The clock leaves of the tree are full at the library's fanout limit of eight, so the new registers are clocked in groups of eight or fewer by new leaf buffers (``eco_clock_buffer_N``). Each is a copy of the nearest leaf buffer of a register that the patched netlist clocks from the same port, driven from that buffer's input net where that net has room for one more load. Reset and scan enable come from the nearest register with the same reset.
+#. The leaves of the clock, reset and scan-enable trees are full at the library's fanout limit of eight. The new registers therefore take each of these pins in groups of eight or fewer from new leaf drivers (``eco_leaf_driver_N``), each a copy of the nearest leaf driver of a register that shares the pin in the patched netlist (for the clock, one that the patched netlist clocks straight from the port), driven from that driver's own input net where the net has room for one more load. A new register that the patched netlist puts behind a clock gate, or a changed register whose clock gate or enable changes, stops the stage in the comparison above.
 #. Each new register goes into a scan chain in front of the nearest core_clk flop whose scan input comes from a core_clk flop, on a chain no more than three flops longer than the shortest.
-#. The stage routes incrementally (the wires of nets whose pins changed are removed and routed again), repairs design rules and timing at both corners with the release's cells held (only new cells are sized, and otherwise buffers are added), repairs antennas, refills the gaps with fill cells and writes the database, DEF, netlist and parasitics. The GDS is streamed from the DEF as for release 1.0. Placement of the whole design is not run again.
+#. The stage routes the changed nets globally and repairs setup in a first round on global routes, then routes them in detail, extracts, and repairs design rules, setup and hold in a second round on the extracted wires, and routes again. Hold and design rules wait for extracted wires, because global-route estimates of the release's routed nets call for buffers on paths that meet hold. In both rounds the release's cells are held: only new cells are sized or rebuilt, otherwise buffers are added, and no release cell moves. Every cell that repair adds is renamed with the ``eco_`` prefix. The stage then repairs antennas, refills the gaps with fill cells and writes the database, DEF, netlist and parasitics. The GDS is streamed from the DEF as for release 1.0. Placement of the whole design is not run again.
 
 The ECO has its own sign-off configuration: the same locked limits, the patched RTL and testbench, the resynthesized netlist as its synthesized netlist, and a frozen table that starts from release 1.0's routed DEF and keeps pins, pin order, outline, placement and the clock tree, except for the cells that the ECO adds (``eco_*`` and the new registers) and the gates that it removes. The exceptions are generated with the edits and committed, and the stage stops if they are stale. Its goals bound the cells added, removed and moved and the nets rerouted, from the edits before the run.

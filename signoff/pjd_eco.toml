@@ -1,0 +1,109 @@
+include = ["signoff/pjd.limits.toml", "signoff/pjd_eco.frozen.toml"]
+design = "eco/design.json"
+patience = 4
+related_clocks = [["core_clk", "ctl_clk"]]
+
+[vars]
+pnr = "build/eco/pnr"
+
+[files]
+synth = "build/eco/synth/pjd.v"
+def = "$pnr/eco.def"
+gds = "$pnr/pjd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pjd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pjd_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, sampled into the three-flop reset synchronizers"
+
+[decks]
+extra_rules = false
+
+# port budgets that the specification leaves to the implementation: scan ports outside shift,
+# and every port in shift, at 30% of the period of the port's clock
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["m_axi_*", "s_axil_*", "scan_in*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["m_axi_*", "s_axil_*", "irq", "scan_out*"]
+modes = ["shift"]
+output_pct = [0.0, 30.0]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "write strobes are ignored, every register is written whole (interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "reads are whole 8-byte beats in bursts of at most eight (interface, Ports); AXI4 has no narrower ARLEN or unaligned address form without ARSIZE"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awlen"]
+reason = "every block is one 64-byte aligned burst of eight beats (interface, Ports); AWLEN has no default in AXI4, so it is driven"
+
+# the ECO against release 1.0's routed database
+[frozen]
+start = "build/pnr/8_eco.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+# the exceptions are generated with the ECO's edits
+reason = "eco_* are the gates of the rebuilt cones of the lanes' request registers and the buffers that repair added, last_beat_q* the new registers of the read bound, each on a clock leaf with room, and the named gates are the release's cones of those registers, which the ECO leaves driving nothing and removes"
+
+# the ECO's own targets, from its edits before the run (the ECO's run record): 1,445 copied gates, 80 new
+# registers and 30 leaf drivers make 1,555 cells, with as many again allowed for repair; 348 release gates
+# are left driving nothing; release cells are held, so none is resized or moved; the edits create 1,555
+# nets and touch at most 1,079 of the layout's, with as many again allowed for repair
+[[goal]]
+figure = "cells_added"
+max = 3110
+
+[[goal]]
+figure = "cells_removed"
+max = 348
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5268
