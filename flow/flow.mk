@@ -24,17 +24,19 @@ $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan.odb flow/pdn.tcl
 $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: $(PNR_DIR)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
 	$(call pnr_stage,4_place,place)
 
-# floorplan and scan targets of the placed design
-check_floorplan = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+# floorplan and scan targets of the placed design, or of a routed one with FLOORPLAN_FLAGS=--routed
+FLOORPLAN_DEF ?= $(PNR_DIR)/4_place.def
+FLOORPLAN_FLAGS ?=
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(FLOORPLAN_FLAGS) \
 	--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --floorplan $(PNR_DIR)/1_floorplan.def
 
-check-floorplan: $(PNR_DIR)/4_place.def $(PNR_DIR)/1_floorplan.def
-	$(check_floorplan) $(PNR_DIR)/4_place.def
+check-floorplan: $(FLOORPLAN_DEF) $(PNR_DIR)/1_floorplan.def
+	$(check_floorplan) $(FLOORPLAN_DEF)
 
 # a copy with one macro turned by 90 degrees must fail
-check-floorplan-fault: $(PNR_DIR)/4_place.def $(PNR_DIR)/1_floorplan.def
+check-floorplan-fault: $(FLOORPLAN_DEF) $(PNR_DIR)/1_floorplan.def
 	sed -E '0,/(RM_IHPSG13_1P_512x64_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) (N|FS) /s//\1 W /' \
-	    $(PNR_DIR)/4_place.def > $(PNR_DIR)/fault_turned_macro.def
+	    $(FLOORPLAN_DEF) > $(PNR_DIR)/fault_turned_macro.def
 	if $(check_floorplan) $(PNR_DIR)/fault_turned_macro.def > $(PNR_DIR)/fault_turned_macro.txt; then \
 	    cat $(PNR_DIR)/fault_turned_macro.txt; echo "error: the check passed a turned macro"; exit 1; \
 	fi

@@ -324,13 +324,16 @@ def check_pins(report, design, settings, west_shelf_top):
                  if faults else ", ".join(f"{count} {where}" for where, count in sorted(sides.items())))
 
 
-def check_layers(report, design, settings):
+def check_layers(report, design, settings, routed=False):
     lower, upper = settings["signal_layers"].split("-")
     report.check((lower, upper) == ("Metal2", "Metal5"), "signal layers", f"flow routes signals on {lower} to {upper}")
     for layer in (settings["pin_layer_vertical"], settings["pin_layer_horizontal"]):
         report.check(layer in SIGNAL_LAYERS, "pin layers", f"{layer}")
-    stray = sorted(layer for layer in design["signal_layers"] if layer not in SIGNAL_LAYERS)
-    report.check(not stray, "signal wires", "none outside Metal2 to Metal5" if not stray else "on " + ", ".join(stray))
+    # the router reaches cell pins on Metal1, so a routed layout has short signal wires there
+    allowed = set(SIGNAL_LAYERS) | ({"Metal1"} if routed else set())
+    stray = sorted(layer for layer in design["signal_layers"] if layer not in allowed)
+    report.check(not stray, "signal wires", ("none outside Metal2 to Metal5" + (" but pin access on Metal1" if routed else ""))
+                 if not stray else "on " + ", ".join(stray))
     report.check("TopMetal2" not in design["special_layers"], "supply wires",
                  "on " + ", ".join(sorted(design["special_layers"])))
 
@@ -494,6 +497,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan, before the scan swap")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed, with pin access on Metal1")
     args = parser.parse_args()
 
     settings = read_settings(args.settings, SETTINGS)
@@ -511,7 +515,7 @@ def main():
     west_shelf_top = check_macros(report, placed, masters, settings)
     check_keepouts(report, placed, masters, settings)
     check_pins(report, placed, settings, west_shelf_top)
-    check_layers(report, placed, settings)
+    check_layers(report, placed, settings, args.routed)
     check_scan(report, placed, masters, settings)
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} failed")
     return 1 if report.failures else 0
