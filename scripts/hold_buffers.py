@@ -3,8 +3,8 @@ import argparse
 import re
 import sys
 
-# hold repair names its buffers hold1, hold2 and so on
-HOLD_NAME = re.compile(r"^hold\d+$")
+# hold repair names its buffers hold1, hold2 and so on, and the ECO stage adds its prefix eco_
+HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 
 
 def lef_cells(paths):
