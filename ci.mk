@@ -21,12 +21,14 @@ no_layout = test -n "$(LAYOUT_DEF)" || { echo "error: no layout DEF in $(PNR_DIR
 
 # x check
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+# --stitched for a netlist whose scan chains are stitched
+XCHECK_FLAGS ?=
 # a flop that holds its own value while the bench is idle, so an open reset leaves it x
 XCHECK_FAULT_REGISTER ?= u_regs.bvalid_q
 
 .PHONY: xcheck xcheck-rtl xcheck-fault
 xcheck: $(XCHECK_NETLIST)
-	$(check_env) scripts/xcheck --out $(CHECKS_DIR)/xcheck $(XCHECK_NETLIST)
+	$(check_env) scripts/xcheck --out $(CHECKS_DIR)/xcheck $(XCHECK_FLAGS) $(XCHECK_NETLIST)
 
 xcheck-rtl:
 	$(check_env) scripts/xcheck --out $(CHECKS_DIR)/xcheck_rtl
@@ -34,7 +36,7 @@ xcheck-rtl:
 xcheck-fault: $(XCHECK_NETLIST)
 	mkdir -p $(FAULT_DIR)
 	$(PYTHON) tests/xcheck/cut_reset.py --register '$(XCHECK_FAULT_REGISTER)' $< $(FAULT_DIR)/open_reset.v
-	if $(check_env) scripts/xcheck --out $(FAULT_DIR)/xcheck $(FAULT_DIR)/open_reset.v > $(FAULT_DIR)/xcheck.txt; then \
+	if $(check_env) scripts/xcheck --out $(FAULT_DIR)/xcheck $(XCHECK_FLAGS) $(FAULT_DIR)/open_reset.v > $(FAULT_DIR)/xcheck.txt; then \
 	    cat $(FAULT_DIR)/xcheck.txt; echo "error: the x check passed a flop with an open reset"; exit 1; \
 	fi
 	cat $(FAULT_DIR)/xcheck.txt

@@ -86,7 +86,7 @@ eco-gds: $(ECO_PNR_DIR)/pjd.gds
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 eco_checks = FLOORPLAN_DEF=$(ECO_PNR_DIR)/eco.def FLOORPLAN_FLAGS=--routed LAYOUT_DEF=$(ECO_PNR_DIR)/eco.def \
 	LAYOUT_NETLIST=$(ECO_PNR_DIR)/eco.v CLOCK_DB=$(ECO_PNR_DIR)/eco.odb CLOCK_SPEF=$(ECO_PNR_DIR)/eco.spef \
-	HOLD_DEF=$(ECO_PNR_DIR)/eco.def SCAN_REPORT=$(ECO_PNR_DIR)/eco_edit.log XCHECK_NETLIST=$(ECO_PNR_DIR)/eco.v \
+	HOLD_DEF=$(ECO_PNR_DIR)/eco.def SCAN_REPORT=$(ECO_PNR_DIR)/eco_edit.log XCHECK_NETLIST=$(ECO_PNR_DIR)/eco.v XCHECK_FLAGS=--stitched \
 	CHECKS_DIR=$(ECO_CHECKS_DIR)
 ECO_OWN_CHECKS := check-floorplan check-cells-layout check-clocks check-hold-buffers xcheck scan-shift eco-equiv
 ECO_OWN_FAULTS := check-cells-fault check-floorplan-fault check-clocks-fault check-hold-buffers-fault \

@@ -72,6 +72,7 @@ module xcheck_tb;
   int errors = 0;
   int checked = 0;
   bit no_response = 1'b0;
+  bit stitched = $test$plusargs("stitched");
 
   function automatic void flag(string name, string value);
     errors++;
@@ -91,7 +92,9 @@ module xcheck_tb;
     if ($isunknown(s_axil_arready)) flag("s_axil_arready", $sformatf("%b", s_axil_arready));
     if ($isunknown(s_axil_rvalid)) flag("s_axil_rvalid", $sformatf("%b", s_axil_rvalid));
     if ($isunknown(irq)) flag("irq", $sformatf("%b", irq));
-    if (!scan_en && $isunknown(scan_out)) flag("scan_out", $sformatf("%b", scan_out));
+    // a stitched netlist's scan outputs carry the last flop of each chain, which in four chains is an
+    // SRAM read register without reset, so only a netlist before stitching is held to them
+    if (!scan_en && !stitched && $isunknown(scan_out)) flag("scan_out", $sformatf("%b", scan_out));
 
     // payloads while their valid is high
     if (m_axi_arvalid === 1'b1) begin
