@@ -71,7 +71,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", default="build/eq")
-    parser.add_argument("--hints", default="build/synth/stages")
+    parser.add_argument("--hints", action="append",
+                        help="folders of synthesis stages that guide the proof (default build/synth/stages)")
     parser.add_argument("--lib-dir", default="build/lib")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--config", default="signoff/pjd.toml")
@@ -82,8 +83,8 @@ def main():
                         help="an earlier netlist of the flow in place of the RTL; registers are then paired one to one")
     parser.add_argument("--mem", type=int, default=12, help="memory limit of the proof in GB")
     parser.add_argument("--resynthesized", action="store_true",
-                        help="the golden netlist comes from another synthesis: clock gates are compared as the "
-                             "enables they stand for, and registers that nothing reads may be left out")
+                        help="the golden netlist comes from another synthesis: registers are matched freely "
+                             "(mode replace) and clock gates are compared as the enables they stand for")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -137,8 +138,14 @@ def main():
         if sorted(golden_removed) != sorted(removed):
             fail(f"the golden netlist leaves out {golden_removed}, the netlist {removed}")
         (inputs / "ref.v").write_text(golden_text)
-        print(f"golden netlist {golden}: registers paired one to one")
-        prove(args, work, top, clocks, libs, constants, golden_x="free", hints=[], paired=True)
+        print(f"golden netlist {golden}: registers " +
+              ("matched freely" if args.resynthesized else "paired one to one"))
+        resets = {}
+        if args.resynthesized:
+            for reset in [design.get("reset")] + list(design.get("more_resets") or []):
+                if reset:
+                    resets[reset["port"]] = 0 if reset["active"] == "low" else 1
+        prove(args, work, top, clocks, libs, constants, golden_x="free", hints=[], paired=True, resets=resets)
         return
 
     # reference
@@ -164,15 +171,16 @@ def main():
     golden_x = "dont_care" if kinds & DONT_CARE_KINDS else "free"
 
     hints = []
-    if Path(args.hints).is_dir():
-        shutil.copytree(args.hints, inputs / "hints", copy_function=link_or_copy)
-        hints = ["in/hints"]
-    else:
-        print(f"note: no hints in {args.hints}")
+    for number, folder in enumerate(args.hints or ["build/synth/stages"]):
+        if Path(folder).is_dir():
+            shutil.copytree(folder, inputs / f"hints{number}", copy_function=link_or_copy)
+            hints.append(f"in/hints{number}")
+        else:
+            print(f"note: no hints in {folder}")
     prove(args, work, top, clocks, libs, constants, golden_x, hints, paired=False)
 
 
-def prove(args, work, top, clocks, libs, constants, golden_x, hints, paired):
+def prove(args, work, top, clocks, libs, constants, golden_x, hints, paired, resets=None):
     """Write the job file and run the proof; exit 0 only on a pass."""
     boxes = work / "in" / "ref.v.boxes"
     golden = ["in/ref.v", "in/ref.v.boxes"] if boxes.is_file() else ["in/ref.v"]
@@ -184,8 +192,9 @@ def prove(args, work, top, clocks, libs, constants, golden_x, hints, paired):
         f"verilog_design1_top: {quote(top)}",
         f"verilog_design2_top: {quote(top)}",
         f"liberty_files: [{', '.join(quote(lib) for lib in libs)}]",
-        # two netlists of the flow keep every register: compared one to one, from the first frame
-        "registers: paired" if paired else "mode: replace",
+        # two netlists of the flow keep every register: compared one to one, from the first frame; another
+        # synthesis may keep a register that this one found unobservable, so its registers are matched freely
+        "registers: paired" if paired and not args.resynthesized else "mode: replace",
         f"golden_x: {golden_x}",
         # the reference of gatesyn ref holds word cells; a netlist of the flow holds library cells only
         "coarse_cells: false" if paired else "coarse_cells: true",
@@ -193,16 +202,17 @@ def prove(args, work, top, clocks, libs, constants, golden_x, hints, paired):
         # inferred gates are proved as the enables they replace; two netlists of the flow hold the same gates
         "clock_gates: as_cells" if paired and not args.resynthesized else "clock_gates: as_enables",
     ]
-    # another synthesis may split an enable differently between a gate and a multiplexer, and keep a
-    # register that this one found unobservable
-    if paired and args.resynthesized:
-        lines.append("unread: spare")
     # the layout copies a clock gate for the SRAMs' early clock branch
     if paired:
         lines.append("cloned_gates: allow")
     # with more than one clock the pulse rule cannot hold, so glitches and crossings go unchecked here
     if len(clocks) > 1:
         lines.append("control_rule: off")
+    # with registers matched freely, both designs start from their resets, so that neither is asked to
+    # follow the other from a state that no reset reaches; the synchronizers take three cycles
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
+        lines.append("reset_cycles: 4")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
     if hints:
