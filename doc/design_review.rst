@@ -163,7 +163,7 @@ The change of release 1.1 (Read bound, in the specification's Read port section)
      - Two syntheses map unchanged logic differently, so a comparison by cells reports unchanged registers as changed.
      - moderate
      - Seen: 27,646 of 84,563 inputs differed by structure. Registers, macro inputs and ports are compared by value on 2,048 random patterns, a quarter of them sparse and a quarter dense so that wide comparisons come near equality, and the registers that the patch names are rebuilt whether or not the patterns show a change. Any other change stops the stage, and the equivalence proofs close what patterns cannot.
-     - ECO cone report, the ECO's equivalence proofs
+     - ECO cone report, the ECO's equivalence proofs, and sign-off run so-7, whose equiv check left 64 lane registers undecided while the layout and the patched netlist kept different unobservable bits; the ECO now follows the patched netlist's registers
    * - E10
      - Clustered new flops all join one chain, a core_clk flop may land among ctl_clk flops, and the scan enable of the new flops is not given.
      - moderate

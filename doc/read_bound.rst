@@ -49,7 +49,7 @@ Mapping onto the routed database
 The ECO is a scripted stage on release 1.0's routed database (after its repair round), written to a folder of its own, so that release 1.0's database stays as it is. Its steps follow the review (Design review, Read bound review).
 
 #. The patched RTL is synthesized with the same script, library and settings as release 1.0. This netlist is the ECO's synthesized netlist for sign-off.
-#. The two synthesized netlists are compared by value. Every register input, macro input and output port of both is evaluated on 2,048 random patterns at the registers, ports and macro outputs, a quarter of them sparse and a quarter dense, with each register's clock-gate enable folded into its next state. An input whose values differ, or that only the patched netlist has, is changed. The registers that the patch names are rebuilt whether or not the patterns show a change, and any other change stops the stage. A register that one synthesis keeps and the other drops is left as the layout has it when no input that reads it changes.
+#. The two synthesized netlists are compared by value. Every register input, macro input and output port of both is evaluated on 2,048 random patterns at the registers, ports and macro outputs, a quarter of them sparse and a quarter dense, with each register's clock-gate enable folded into its next state. An input whose values differ, or that only the patched netlist has, is changed. The registers that the patch names are rebuilt whether or not the patterns show a change, and any other change stops the stage. A register that one synthesis keeps and the other drops is one that the other found unobservable (bit 0 of the decoder's ``extra_q`` in lanes 0 and 2). Where no input that reads it changes on the patterns, the layout is brought to the patched netlist's registers: a patched-only register is added, a release-only one is removed with its chain closed around it, and the registers that read either (``eob_q`` of those two lanes) are rebuilt from the patched netlist, so that sign-off's equivalence check can pair every register.
 #. In a copy of the routed database, each changed register's data input is cut from its old net, its whole cone is created from the patched netlist under new names (``eco_``), joined to the layout's nets of the registers, ports and macro pins at its leaves, and the register is joined to it. New registers are created as the flow's scan flop under their synthesized names.
 #. The release's gates that then drive nothing are removed. The list is computed from the layout's netlist with the edits, and the stage stops if a listed gate still drives a cell that stays.
 #. The new cells are placed at the mean of the cells they connect to and legalized by the detailed placer, with every release cell locked.

@@ -296,6 +296,66 @@ def roots(netlist, library, macros, values):
     return result, registers
 
 
+def identifier(name, netlist):
+    """A net or instance name as Verilog writes it: port bits plain, other names escaped where needed."""
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) or (name in netlist.bits and "[" in name):
+        return name
+    return "\\" + name + " "
+
+
+def write_edited(path, out, netlist, registers, nets, cells, connections, rewires, siblings, removed):
+    """The netlist at path with the edits applied, for the proofs of the ECO; new registers take the
+    clock, reset and scan enable of a register that shares them, and their own output as scan input."""
+    removed = set(removed)
+    rewired = defaultdict(dict)
+    for instance, pin, net in rewires:
+        rewired[instance][pin] = net
+    # a removed scan flop's chain is closed around it, as the layout stage does
+    for instance in removed:
+        pins = netlist.pins.get(instance, {})
+        if "SCD" in pins and "Q" in pins:
+            for load, pin in netlist.loads.get(pins["Q"], ()):
+                if load not in removed:
+                    rewired[load][pin] = pins["SCD"]
+    statements = open(path).read().split(";")
+    kept = []
+    first_instance = None
+    head = re.compile(r"^\s*(\S+)\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    for statement in statements:
+        match = head.match(statement)
+        if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+            if first_instance is None:
+                first_instance = len(kept)
+            name = match.group(2).strip().lstrip("\\")
+            if name in removed:
+                continue
+            for pin, net in rewired.get(name, {}).items():
+                statement, count = re.subn(r"\." + re.escape(pin) + r"\(\s*(\\\S+\s|[^()]*?)\s*\)",
+                                           lambda _: f".{pin}({identifier(net, netlist)})", statement)
+                if count == 0:
+                    statement = statement.rstrip().rstrip(")") + f",\n    .{pin}({identifier(net, netlist)}))"
+        kept.append(statement)
+    # new wires are declared ahead of the first instance, since a use ahead of a declaration is refused
+    kept[first_instance] = "".join(f"\n wire {identifier(net, netlist)};" for net in nets) + kept[first_instance]
+    body = ";".join(kept)
+    added = []
+    pins = defaultdict(list)
+    for instance, pin, net in connections:
+        pins[instance].append(f".{pin}({identifier(net, netlist)})")
+    for name, master in cells:
+        added.append(f" {master} {identifier(name, netlist)} (" + ",\n    ".join(pins[name]) + ");")
+    for instance, master, q_net in registers:
+        lender = {pin: netlist.pins[names[0]][pin] for (register, pin), names in siblings.items() if register == instance}
+        connect = [f".Q({identifier(q_net, netlist)})", f".CLK({identifier(lender['CLK'], netlist)})",
+                   f".RESET_B({identifier(lender['RESET_B'], netlist)})",
+                   f".SCE({identifier(netlist.pins[siblings[(instance, 'CLK')][0]]['SCE'], netlist)})",
+                   f".SCD({identifier(q_net, netlist)})", f".D({identifier(rewired[instance]['D'], netlist)})"]
+        added.append(f" {master} {identifier(instance, netlist)} (" + ",\n    ".join(connect) + ");")
+    position = body.rindex("endmodule")
+    with open(out, "w") as stream:
+        stream.write(body[:position] + "\n".join(added) + "\n" + body[position:])
+
+
 def quote(text):
     return "{" + text + "}"
 
@@ -316,6 +376,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--frozen", help="TOML part of the frozen table: the names that the ECO may change")
     parser.add_argument("--added", nargs="*", default=[], help="patterns of the cells that the ECO adds")
+    parser.add_argument("--netlist-out",
+                        help="the layout's netlist with the edits applied, new registers clocked from the port")
     args = parser.parse_args()
 
     random.seed(args.seed)
@@ -368,14 +430,28 @@ def main():
                     stack.extend(n for p, n in netlist.pins[load].items() if p in library.outputs[cell])
         return found
 
-    left = [key for key in added if key.startswith("reg:") and key.endswith(":D")
-            and not any(re.fullmatch(pattern, key) for pattern in args.expect)
-            and not readers(patched, patched_registers[key.split(":")[1]]) & set(changed)]
-    left += [key for key in removed if key.startswith("reg:") and key.endswith(":D")
-             and not readers(release, release_registers[key.split(":")[1]]) & set(changed)]
-    left = [key for key in added + removed if key.rsplit(":", 1)[0] + ":D" in left]
-    added = [key for key in added if key not in left]
-    removed = [key for key in removed if key not in left]
+    # a register that only one synthesis keeps is one that the other found unobservable: where no input
+    # that reads it changes on the patterns, the layout is brought to the patched netlist's registers, so
+    # that the two compare register by register: a patched-only register is added, a release-only one is
+    # removed, and the inputs that read either are rebuilt from the patched netlist
+    def unobservable(key, netlist, registers):
+        return (key.startswith("reg:") and key.endswith(":D")
+                and not any(re.fullmatch(pattern, key) for pattern in args.expect)
+                and not readers(netlist, registers[key.split(":")[1]]) & set(changed))
+    matched = [key for key in added if unobservable(key, patched, patched_registers)]
+    matched += [key for key in removed if unobservable(key, release, release_registers)]
+    matched_names = {key.split(":")[1] for key in matched}
+    reread = set()
+    for name in matched_names:
+        if name in patched_registers:
+            reread |= readers(patched, patched_registers[name])
+        if name in release_registers:
+            reread |= readers(release, release_registers[name])
+    reread = sorted(key for key in reread if key in patched_roots and key.split(":")[1] not in matched_names)
+    matched_keys = [key for key in added + removed if key.split(":")[1] in matched_names]
+    dropped = sorted({key.split(":")[1] for key in removed if key.split(":")[1] in matched_names})
+    removed = [key for key in removed if key.split(":")[1] not in matched_names]
+    changed = sorted(set(changed) | set(reread))
 
     report = open(args.report, "w")
     report.write(f"cells: release netlist {len(release.cells)}, patched netlist {len(patched.cells)}, "
@@ -383,11 +459,14 @@ def main():
     report.write(f"roots compared on {PATTERNS} random patterns: {len(patched_roots)}; "
                  f"changed {len(changed)}, new {len(added)}, removed {len(removed)}\n")
     unexplained = list(removed)
-    for key in left:
-        report.write(f"left     {key}   kept by one synthesis only, no reader changes, left as the layout has it\n")
+    for key in matched_keys:
+        report.write(f"matched  {key}   kept by one synthesis only, no reader changes; the layout follows the patched netlist\n")
+    for key in reread:
+        report.write(f"reread   {key}   reads a register that one synthesis only keeps, rebuilt from the patched netlist\n")
     for kind, keys in (("changed", changed), ("new", added), ("removed", removed)):
         for key in keys:
-            explained = kind != "removed" and any(re.fullmatch(pattern, key) for pattern in args.expect)
+            explained = kind != "removed" and (any(re.fullmatch(pattern, key) for pattern in args.expect)
+                                               or key in reread or key.split(":")[1] in matched_names)
             report.write(f"{kind:8s} {key}{'' if explained else '   not explained by the patch'}\n")
             if not explained and kind != "removed":
                 unexplained.append(key)
@@ -500,6 +579,17 @@ def main():
     remaining = {net: len(layout.loads.get(net, ())) - count for net, count in cut.items()}
     removed_cells = []
     stack = [net for net, count in remaining.items() if count == 0]
+    for name in dropped:
+        instance = layout_registers.get(name)
+        if instance is None:
+            continue
+        removed_cells.append(instance)
+        cell = layout.cells[instance]
+        for p, n in layout.pins[instance].items():
+            if p not in library.outputs[cell]:
+                remaining[n] = remaining.get(n, len(layout.loads.get(n, ()))) - 1
+                if remaining[n] == 0:
+                    stack.append(n)
     while stack:
         net = stack.pop()
         if layout.bits.get(net) == "output" or net not in layout.drivers:
@@ -552,6 +642,10 @@ def main():
         for name in removed_cells:
             tcl.write(f"    {quote(name)}\n")
         tcl.write("}\n")
+
+    if args.netlist_out:
+        write_edited(args.layout, args.netlist_out, layout, registers, nets, cells, connections, rewires,
+                     siblings, removed_cells)
 
     if args.frozen:
         with open(args.frozen, "w") as frozen:

@@ -43,7 +43,7 @@ ECO_LIBERTY := $(LIB_SLOW) $(MACRO_LIBS_SLOW)
 SCAN_SWAP := sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
 	sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
-ECO_ADDED := 'eco_*' '*u_fetch.left_q*'
+ECO_ADDED := 'eco_*' '*u_fetch.left_q*' '*u_decode.extra_q*'
 ECO_FROZEN := signoff/pjd_eco.frozen.toml
 
 $(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/cones.txt $(ECO_PNR_DIR)/frozen.toml &: $(SYNTH_NETLIST) $(ECO_NETLIST) $(PNR_DIR)/8_eco.v \
@@ -103,21 +103,30 @@ eco-checks-fault:
 	for check in $(ECO_OWN_FAULTS); do $(MAKE) $$check $(eco_checks) || { echo "error: $$check failed"; status=1; }; done; \
 	exit $$status
 
-# the ECO's netlist against the patched RTL, in two proofs: the patched synthesis against the RTL, and
-# the layout against that synthesis, register by register
+# the ECO's netlist against the patched RTL, in two proofs as for release 1.0: the edits applied to
+# release 1.0's placed netlist against the patched RTL, guided by both syntheses, and the ECO's routed
+# netlist against that netlist, register by register
+ECO_PLACED := $(ECO_CHECKS_DIR)/eco_placed.v
 eco_equiv = $(PYTHON) tools/equiv.py --design $(ECO_DESIGN) --config signoff/pjd_eco.toml --budget $(EQUIV_BUDGET) \
 	--threads $(EQUIV_THREADS) --lib-dir $(LIB_DIR)
 
+$(ECO_PLACED): $(SYNTH_NETLIST) $(ECO_NETLIST) $(EQUIV_PLACED) eco/cones.py $(LIB_VIEWS)
+	mkdir -p $(@D)
+	$(PYTHON) eco/cones.py --release $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --layout $(EQUIV_PLACED) \
+	    --liberty $(ECO_LIBERTY) --macro $(MACROS) --scan-swap $(SCAN_SWAP) --expect $(ECO_CHANGES) \
+	    --tcl $(@D)/placed_edits.tcl --report $(@D)/placed_cones.txt --netlist-out $@
+
 .PHONY: eco-equiv eco-equiv-fault
-eco-equiv: $(ECO_NETLIST) $(ECO_PNR_DIR)/eco.v $(LIB_VIEWS)
-	$(eco_equiv) --work $(EQ_DIR)/eco_synth --hints $(ECO_SYNTH_DIR)/stages --netlist $(ECO_NETLIST)
-	$(eco_equiv) --work $(EQ_DIR)/eco_layout --golden-netlist $(ECO_NETLIST) --resynthesized --netlist $(ECO_PNR_DIR)/eco.v
+eco-equiv: $(ECO_PLACED) $(ECO_PNR_DIR)/eco.v $(LIB_VIEWS)
+	$(eco_equiv) --work $(EQ_DIR)/eco_placed --hints $(SYNTH_DIR)/stages --hints $(ECO_SYNTH_DIR)/stages \
+	    --netlist $(ECO_PLACED)
+	$(eco_equiv) --work $(EQ_DIR)/eco_layout --golden-netlist $(ECO_PLACED) --netlist $(ECO_PNR_DIR)/eco.v
 
 # a swapped gate in the ECO's netlist must be named by the second proof
-eco-equiv-fault: $(ECO_NETLIST) $(ECO_PNR_DIR)/eco.v $(LIB_VIEWS)
+eco-equiv-fault: $(ECO_PLACED) $(ECO_PNR_DIR)/eco.v $(LIB_VIEWS)
 	mkdir -p $(ECO_CHECKS_DIR)/faults
 	$(PYTHON) tests/equiv/swap_gate.py --register '$(EQUIV_FAULT_REGISTER)' $(ECO_PNR_DIR)/eco.v $(ECO_CHECKS_DIR)/faults/swapped_gate.v
-	if $(eco_equiv) --work $(EQ_DIR)/eco_fault --golden-netlist $(ECO_NETLIST) --resynthesized \
+	if $(eco_equiv) --work $(EQ_DIR)/eco_fault --golden-netlist $(ECO_PLACED) \
 	        --netlist $(ECO_CHECKS_DIR)/faults/swapped_gate.v > $(ECO_CHECKS_DIR)/faults/equiv.txt; then \
 	    cat $(ECO_CHECKS_DIR)/faults/equiv.txt; echo "error: equivalence passed a swapped gate"; exit 1; \
 	fi
@@ -138,3 +147,10 @@ signoff:
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-checks-fault || status=1; \
 	exit $$status
+
+# the README's picture, drawn from the ECO's routed DEF
+ECO_RUN ?= eco-6
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/eco.def $(SC_LEF) scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def $< --lef $(SC_LEF) $(MACRO_LEFS) --run $(ECO_RUN) \
+	    --out 480:doc/layout.png 1600:doc/layout_large.png

@@ -122,6 +122,26 @@ set doomed {}
 foreach name $eco_removed {
     dict set doomed [find_inst $name] 1
 }
+# a removed scan flop leaves its chain closed around it: what its output fed, directly or through a
+# buffer of the link, takes its scan input instead
+foreach inst [dict keys $doomed] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        continue
+    }
+    set link [$scan_in getNet]
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || [dict exists $doomed $load] || ![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD" || [regexp {sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+            $iterm disconnect
+            $iterm connect $link
+            puts "eco: chain closed around [$inst getName] at [$load getName]"
+        }
+    }
+}
 set removed 0
 foreach inst [dict keys $doomed] {
     set name [$inst getName]
@@ -287,26 +307,28 @@ set groups {}
 foreach {number names} $eco_sibling_groups {
     dict set groups $number [lmap name $names { find_inst $name }]
 }
-# scan enable comes from the same tree for every scan flop, so the clock's group serves for it
-set pin_group {}
+# new registers in groups by the registers that share each pin; scan enable comes from the same tree
+# for every scan flop, so a register's clock group serves for it
+set pin_members {}
 foreach entry $eco_siblings {
     lassign $entry name pin group
-    dict set pin_group $pin $group
+    dict lappend pin_members [list $pin $group] [find_inst $name]
     if {$pin eq "CLK"} {
-        dict set pin_group SCE $group
+        dict lappend pin_members [list SCE $group] [find_inst $name]
     }
 }
 set leaf_drivers 0
-foreach pin {CLK SCE RESET_B} {
+dict for {key members} $pin_members {
+    lassign $key pin group
     set members [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
-        $new_registers]
+        $members]
     for {set first 0} {$first < [llength $members]} {incr first $fanout_limit} {
         set cluster [lrange $members $first [expr {$first + $fanout_limit - 1}]]
         set xs [lmap inst $cluster { lindex [$inst getLocation] 0 }]
         set ys [lmap inst $cluster { lindex [$inst getLocation] 1 }]
         set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
         set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        set other [nearest $x $y [dict get $groups [dict get $pin_group $pin]] [list leaf_with_room $pin]]
+        set other [nearest $x $y [dict get $groups $group] [list leaf_with_room $pin]]
         set model [[driver_of [[$other findITerm $pin] getNet]] getInst]
         incr leaf_drivers
         set driver [odb::dbInst_create $block [$model getMaster] eco_leaf_driver_$leaf_drivers]

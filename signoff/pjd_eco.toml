@@ -82,19 +82,19 @@ reason = "every block is one 64-byte aligned burst of eight beats (interface, Po
 start = "build/pnr/8_eco.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # the exceptions are generated with the ECO's edits
-reason = "eco_* are the gates of the rebuilt cones of the lanes' request registers and the buffers that repair added, last_beat_q* the new registers of the read bound, each on a clock leaf with room, and the named gates are the release's cones of those registers, which the ECO leaves driving nothing and removes"
+reason = "eco_* are the gates of the rebuilt cones, the leaf drivers of the new registers and the cells that repair added; *u_fetch.left_q* are the lanes' new counts of the beats left; the one *u_decode.extra_q* change is lane 0's bit 0, which the patched netlist keeps and the layout now has; the named cells are the release's cones of the rebuilt registers and lane 2's extra_q bit 0, which the patched netlist drops, all left driving nothing and removed"
 
-# the ECO's own targets, from its edits before the run (the ECO's run record): 1,445 copied gates, 80 new
-# registers and 30 leaf drivers make 1,555 cells, with as many again allowed for repair; 348 release gates
-# are left driving nothing; release cells are held, so none is resized or moved; the edits create 1,555
-# nets and touch at most 1,079 of the layout's, with as many again allowed for repair
+# the ECO's own targets, from its edits before the run (the ECO's run record): 3,358 copied gates, 81 new
+# registers and 33 leaf drivers make 3,472 cells, with as many again allowed for repair; 936 release cells
+# are left driving nothing; release cells are held, so none is resized or moved; the edits create 3,472
+# nets and touch at most 2,963 of the layout's, with as many again allowed for repair
 [[goal]]
 figure = "cells_added"
-max = 3110
+max = 6944
 
 [[goal]]
 figure = "cells_removed"
-max = 348
+max = 936
 
 [[goal]]
 figure = "cells_resized"
@@ -106,4 +106,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5268
+max = 12870
