@@ -1,0 +1,114 @@
+=====================
+Release 1.1 ECO runs
+=====================
+
+Release 1.1 bounds every read by the file's last beat (Read bound, in the specification). The change was made as a functional ECO on release 1.0's routed database: ``make eco-layout`` runs ``eco/cones.py`` on the two synthesized netlists and the layout's netlist, ``eco/edit.tcl`` and ``eco/route.tcl`` in the router. The release database used here was rebuilt from a clean layout folder in this session (rt-11); its DEF and its synthesized netlist equal those of rt-10 byte for byte.
+
+Patch size
+==========
+
+Counted by ``eco/cones.py`` from the netlists before the layout stage ran (``build/eco/pnr/cones.txt``), and the goals of the ECO's configuration derived from them before the final run:
+
+================================================  ==========  ============================================
+figure                                            edits       goal (signoff/pjd_eco.toml)
+================================================  ==========  ============================================
+inputs compared on 2,048 random patterns          84,713
+register data inputs rebuilt                      54          24 that the patch changes (req_q, len_q,
+                                                              urgent_q, stale_q in 4 lanes) and 30 that
+                                                              read an unobservable bit (eob_q, lanes 0, 2)
+new registers                                     81          80 ``left_q`` bits, and lane 0's ``extra_q[0]``
+release register removed                          1           lane 2's ``extra_q[0]``
+gates copied from the patched netlist             3,358
+leaf drivers for clock, reset and scan enable     33          (3 pins, groups of at most 8)
+cells added                                       3,472       at most 6,944 (as many again for repair)
+release cells left driving nothing                936         at most 936
+release cells resized or moved                    0           at most 0
+nets created, and layout nets touched             3,472, at   at most 12,870 rerouted (as many again for
+                                                  most 2,963  repair)
+================================================  ==========  ============================================
+
+The two syntheses keep different unobservable registers: bit 0 of the decoder's ``extra_q``, which no shift of the EOB run reaches, is kept by the release netlist in lane 2 and by the patched netlist in lane 0. Sign-off's equiv check pairs registers one to one, and in so-7 it left the next states of 64 lane registers undecided while the layout kept the release's choice. The ECO therefore follows the patched netlist's registers: it adds lane 0's bit, removes lane 2's with its scan chain closed around it, and rebuilds the 30 ``eob_q`` inputs that read either.
+
+Runs
+====
+
+Each run started from rt-11's ``8_eco.odb`` and left it unchanged. Slack is the flow's own figure on its extraction at the end of the run: setup at the slow corner, hold at the fast one.
+
+======  =================================================  ===========  ==========  ===================================================
+run     change against the run before                      setup (ns)   hold (ns)   result
+======  =================================================  ===========  ==========  ===================================================
+eco-1   first form of the RTL: one register of the last    -0.86        +0.06       setup missed on the 30-bit subtraction from
+        beat's address, compared in each lane; repair on                            ``last_beat_q`` to every lane's burst length
+        global routes in the editing session
+eco-2   each lane counts the beats left (``left_q``)       +0.25        +0.06       3,005 repair cells: the new registers' reset and
+                                                                                    scan enable hung on the nearest release leaf
+                                                                                    (16 loads), and hold was repaired on global-route
+                                                                                    estimates of release paths
+eco-3   editing and routing in two sessions; repair only   -4.32        +0.06       repair set the 80 far-behind ``left_q`` ends apart
+        on extracted wires                                                          and did not restructure them
+eco-4   new leaf drivers for clock, reset and scan         +0.02        +0.06       2,952 repair cells, 1,154 of them hold buffers on
+        enable; repair on global routes                                             release scan paths that meet hold when extracted
+eco-5   setup on global routes, then design rules, setup   +0.25        +0.06       frozen placement failed: setup repair moved 553
+        and hold on extracted wires                                                 release cells by up to 1.92 um while legalizing
+eco-6   release cells locked as well as held during        +0.02        +0.06       frozen passed; sign-off run so-7 passed 29 checks
+        repair                                                                      and left equiv undecided (above)
+eco-7   the layout follows the patched netlist's           +0.10        +0.06       release 1.1's database
+        unobservable registers; leaf drivers grouped by
+        the clock that the patched netlist gives
+======  =================================================  ===========  ==========  ===================================================
+
+eco-1 shows why the first form was dropped::
+
+  Startpoint: last_beat_q[1]$_DFF_PN0_
+  Endpoint: u_lane_gen[0].u_lane.u_fetch.len_q[2]$_DFFE_PN0P_
+    ... 58 gates of the subtraction and the burst cut ...
+                                    -0.860   slack (VIOLATED)
+
+The count moves the wide arithmetic to the seek, where it is a 21-bit subtraction of two lane registers, and leaves the request path a comparison with a value under eight. In eco-3 that seek path was 4.3 ns late on extracted wires, because the copied ripple subtraction stood on cells spread up to 140 um by the legalizer in the crowded lane rows, and repair on extracted wires gave it up. Repair on global-route estimates, which read those paths 0.5 ns worse still, rebuilt them (381 cones) and closed them.
+
+eco-7 is the ECO database of release 1.1. Its stage logs say::
+
+  eco: chain closed around u_lane_gen\[2\].u_lane.u_decode.extra_q\[0\]$_DFF_PN0_ at u_header.word_q\[57\]$_DFFE_PN0P_
+  eco: 3439 cells created, 936 removed
+  eco: CLK of 1 new registers from eco_leaf_driver_1, a copy of clkbuf_leaf_25__000586_
+  scan chains: chain 0 has 3391 flops ... chain 7 has 3388 flops
+  eco: timing at global route before repair
+  worst slack max -4.82
+  eco: routed timing after the first round
+  worst slack max 0.10
+  eco: 1422 repair cells renamed
+  eco: 0 release cells away from their places after fill
+  eco: routed timing
+  worst slack max 0.10
+  worst slack min 0.06
+
+Repair on global routes resized 1,322 new cells, rebuilt 331 cones of new logic and removed 176 of the copied buffers; the round on extracted wires added 16 buffers for design rules and 19 hold buffers. The scan chains hold 3,388 to 3,392 flops (3,375 to 3,382 in release 1.0): the 81 new registers went into all eight chains, each in front of a core_clk flop, and chain 5 was closed around the removed register.
+
+Testbench on release 1.0's RTL
+==============================
+
+The patched bench answers every beat past the file with SLVERR and asserts in every run that no AR request reaches past the file's last beat. Run on release 1.0's RTL (``rtl/``), all twelve runs fail on that assertion, in Verilator as sign-off runs it and in the simulator. The workload run prints::
+
+   [87244000] %Error: pjd_tb_axi_check.sv:59: Assertion failed in pjd_tb.read_check: read past the file's last beat: cycle 10905, ARADDR 10001878, ARLEN 3, last beat 10001880
+
+That four-beat burst covers beats 0x1000_1878 to 0x1000_1890, two beats past the last one. The first offending request of every run is a four-beat burst of a lane:
+
+==========================  ======  ==========  =====  ============
+run                         cycle   ARADDR      ARLEN  last beat
+==========================  ======  ==========  =====  ============
+test=workload,latency=40    10905   10001878    3      10001880
+test=sampling               25240   10001910    3      10001910
+test=scans                  14694   10001690    3      10001690
+test=geometry               17035   10001870    3      10001878
+test=wide                   28955   10001a70    3      10001a70
+test=window                 21857   10001718    3      10001720
+test=corrupt                4753    10001318    3      10001310
+test=stalls                 23165   10001820    3      10001828
+test=axi_errors,seed=2      61699   100013a8    3      100013b8
+test=registers              6801    100013a8    3      100013b8
+test=core_reset             9042    10001878    3      10001880
+test=ctl_reset              9042    10001878    3      10001880
+==========================  ======  ==========  =====  ============
+
+On the patched RTL every run passes, and the workload gives 64.00 cycles a block at read latency 40. The bench's twelve runs took 24.2 s at one job (22.3 s for release 1.0's bench on release 1.0), from the runs' own logs. ``make bench-verilator`` and ``make bench-lint`` cannot build the patched bench, whose includes need the patched folder on the include path, so Verilator builds it only through sign-off.
+
