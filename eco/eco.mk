@@ -104,8 +104,9 @@ eco-checks-fault:
 	exit $$status
 
 # the ECO's netlist against the patched RTL, in two proofs as for release 1.0: the edits applied to
-# release 1.0's placed netlist against the patched RTL, guided by both syntheses, and the ECO's routed
-# netlist against that netlist, register by register
+# release 1.0's placed netlist against the patched RTL, guided by release 1.0's synthesis, whose logic
+# that netlist keeps (with the patched synthesis's stages as well the proof found no answer in an hour),
+# and the ECO's routed netlist against that netlist, register by register
 ECO_PLACED := $(ECO_CHECKS_DIR)/eco_placed.v
 eco_equiv = $(PYTHON) tools/equiv.py --design $(ECO_DESIGN) --config signoff/pjd_eco.toml --budget $(EQUIV_BUDGET) \
 	--threads $(EQUIV_THREADS) --lib-dir $(LIB_DIR)
@@ -118,8 +119,7 @@ $(ECO_PLACED): $(SYNTH_NETLIST) $(ECO_NETLIST) $(EQUIV_PLACED) eco/cones.py $(LI
 
 .PHONY: eco-equiv eco-equiv-fault
 eco-equiv: $(ECO_PLACED) $(ECO_PNR_DIR)/eco.v $(LIB_VIEWS)
-	$(eco_equiv) --work $(EQ_DIR)/eco_placed --hints $(SYNTH_DIR)/stages --hints $(ECO_SYNTH_DIR)/stages \
-	    --netlist $(ECO_PLACED)
+	$(eco_equiv) --work $(EQ_DIR)/eco_placed --hints $(SYNTH_DIR)/stages --netlist $(ECO_PLACED)
 	$(eco_equiv) --work $(EQ_DIR)/eco_layout --golden-netlist $(ECO_PLACED) --netlist $(ECO_PNR_DIR)/eco.v
 
 # a swapped gate in the ECO's netlist must be named by the second proof

@@ -127,3 +127,23 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - 0
      - 3,545,000
      - signoff_runs.rst, handoff.rst
+   * - eco-1 to eco-6
+     - 5d550c3, 7b0fc81
+     - release 1.1 ECO on rt-11 (equal to rt-10): edits, placement of new cells, routing and repair with release cells held
+     - -4.32 to +0.25 (flow)
+     - 0
+     - +0.06 (flow)
+     - 0
+     - 0
+     - -
+     - eco.rst
+   * - eco-7
+     - f6da07d
+     - release 1.1 ECO database: 3,472 cells added, 936 removed, none moved; GDS
+     - +0.10 (flow)
+     - 0
+     - +0.06 (flow)
+     - 0
+     - 0
+     - -
+     - eco.rst

@@ -178,3 +178,32 @@ Notes of the run, which say what it did not check:
 - corners: the kit's extraction rules are nominal only, and max and min RC are its capacitance times 1.12 and 0.88.
 - power: activity from a simulation without cell delays, so glitch power is left out; ir: static, fed at the TopMetal1 pin shapes.
 - routing: the router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing.
+
+so-7: ECO run eco-6, configuration pjd_eco
+==========================================
+
+``signoff run signoff/pjd_eco.toml -j 6 --record`` on the first ECO database whose frozen check passed (commit 7b0fc81). It passed 29 checks, among them frozen (6 of 6), goals, slack (36 of 36, worst setup +0.071 ns at the slow corner, worst hold +0.077 ns at the fast one), electrical, clocks, gatesim, mutants, coverage, rtl, drc and lvs, and failed one:
+
+::
+
+  ERROR equiv        5 of 6 items passed, 4498 s
+        error registers: 64 of 27152 registers' next states are undecided: u_lane_gen[0].u_lane.done_q,
+        u_lane_gen[0].u_lane.err_q, u_lane_gen[0].u_lane.halted_q, u_lane_gen[0].u_lane.u_decode.phase_q[0],
+        u_lane_gen[0].u_lane.u_decode.phase_q[1] and 59 more
+  SIGNOFF FAIL pjd_eco (not signed off): 29 passed; failed: equiv; not applicable: rebuilt, levels, faults, record
+
+The two syntheses keep bit 0 of the decoder's ``extra_q`` in different lanes (the release's netlist in lane 2, the patched one in lane 0), a bit that no shift of the EOB run reads. The layout had kept the release's choice, so the registers downstream of ``eob_q`` in those lanes could not be paired. ECO run eco-7 follows the patched netlist's registers instead (runs/eco.rst). The rtl check, which rests undecided points on random cycles, passed on the same layout with 2,734 of 84,153 compare points on random cycles. The figures were recorded in runs/signoff.csv under pjd_eco.
+
+so-8: ECO run eco-7, equiv, frozen and goals only
+================================================
+
+``signoff run signoff/pjd_eco.toml --only equiv,frozen,goals -j 4`` on eco-7, whose registers pair one to one with the patched netlist. frozen passed (6 of 6, 936 removals and 93 clock-tree changes excepted). equiv again left the same kind of points undecided, 16 registers in each of the four lanes, none of them a register that the ECO touched:
+
+::
+
+  ERROR equiv        5 of 6 items passed, 2430 s
+        error registers: 64 of 27153 registers' next states are undecided: u_lane_gen[0].u_lane.done_q,
+        u_lane_gen[0].u_lane.err_q, u_lane_gen[0].u_lane.halted_q, u_lane_gen[0].u_lane.u_decode.phase_q[0],
+        u_lane_gen[0].u_lane.u_decode.phase_q[1] and 59 more
+
+The check runs ABC's ``&fraig -x -C 50000; &sat -a -z -C 50000`` on the miter of the layout and the patched netlist, and these points (``done_q``, ``err_q``, ``halted_q``, ``phase_q[1:0]``, ``rest_q[5:1]``, ``tail_q[6:1]`` of every lane) are left at that conflict limit. Their logic in the layout is release 1.0's synthesis of unchanged RTL, and in files.synth the patched synthesis of the same RTL, mapped differently. No difference was found. Rebuilding these registers from the patched netlist as well would copy 27,424 gates of the decoder's loop into the layout, an ECO of one eighth of the block, so it was not done. The item stands in signoff/pending with a 'tool:' reason, and the project's own proof of the ECO netlist against the patched RTL stands in: ``make eco-equiv`` proved the edits applied to release 1.0's placed netlist equal to the patched RTL (eqcheck, mode replace, guided by release 1.0's synthesis, about 8 minutes) and the ECO's routed netlist equal to that netlist register by register (strict mode). The same first proof guided by both syntheses' stages ended with no answer at its one-hour budget.
