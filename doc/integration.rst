@@ -4,7 +4,7 @@ Integration notes
 
 Cuesta-PJD is delivered as one flat hard block with its GDS, abstract LEF and routed netlist, Liberty models and SPEF for the slow and fast corners, the constraints of each mode at each corner, and the result of the cell-list check. This document gives what the chip must provide around it.
 
-Release 1.1 keeps every read of the read master inside the file (the interface's Reads section). It was made as a functional ECO on the routed database of release 1.0 (ECO run eco-6, runs/eco.rst), so outline, pins, pin order, supply, macros and every release cell keep their places, and its hand-off views are written by the same targets with ``HANDOFF_LAYOUT=build/eco/pnr/eco``. Where a figure below differs between the releases, both are given. Release 1.0 is layout rt-10, which sign-off run so-6 passed. Its routed DEF and netlist are those of rt-9 (commit 65c4f44), which was rebuilt from the same inputs as rt-8, the layout of sign-off run so-5 (commit 5e1d5b1), and gives the same stage figures. Each figure names the run that made it.
+Release 1.1 keeps every read of the read master inside the file (the interface's Reads section). It was made as a functional ECO on the routed database of release 1.0 (ECO run eco-7, runs/eco.rst), so outline, pins, pin order, supply, macros and every release cell keep their places, and its hand-off views are written by the same targets with ``HANDOFF_LAYOUT=build/eco/pnr/eco``. Where a figure below differs between the releases, both are given. Release 1.0 is layout rt-10, which sign-off run so-6 passed. Its routed DEF and netlist are those of rt-9 (commit 65c4f44), which was rebuilt from the same inputs as rt-8, the layout of sign-off run so-5 (commit 5e1d5b1), and gives the same stage figures. Each figure names the run that made it.
 
 Views
 =====
@@ -155,7 +155,7 @@ The limiting lines of the fast corner, from ``make clock-phase`` on rt-9:
   ctl_clk moved by +0.204 ns: worst crossing slack +0.000 ns
   ctl_clk moved by -0.171 ns: worst crossing slack +0.000 ns
 
-The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes, for release 1.0. On release 1.1 (eco-6, flow extraction) the same computation gives 0.167 ns early and 0.206 ns late at the fast corner, and 0.645 ns early and 0.477 ns late at the slow corner, in both modes, so release 1.1 wants ctl_clk between 0.167 ns before and 0.206 ns after core_clk. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
+The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes, for release 1.0. On release 1.1 (ECO run eco-7, flow extraction) the same computation gives 0.170 ns early and 0.203 ns late at the fast corner, and 0.647 ns early and 0.471 ns late at the slow corner, in both modes, so release 1.1 wants ctl_clk between 0.170 ns before and 0.203 ns after core_clk. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
 
 Resets
 ======
