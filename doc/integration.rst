@@ -111,18 +111,18 @@ Insertion delay
 Insertion delay is the mean arrival at the register clock pins with extracted wires and the 5% derates of the constraints, counted from an ideal edge at the input of the ``sg13g2_buf_4`` that the constraints put ahead of each clock pin. The clock report (``scripts/clock_report.tcl``, one timer session a corner) measured it on rt-9 with the flow's extraction at nominal RC (``make check-clocks``), where the slow corner matches the figures recorded for rt-8 after so-5, and on rt-10 with the delivered parasitics (``make check-handoff``).
 
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
-figure (ns)            slow, rt-9      fast, rt-9      slow, rt-10     fast, rt-10     slow, eco-6     fast, eco-6
+figure (ns)            slow, rt-9      fast, rt-9      slow, rt-10     fast, rt-10     slow, eco-7     fast, eco-7
                        nominal RC      nominal RC      maximum RC      minimum RC      maximum RC      minimum RC
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 core_clk insertion     2.363           1.096           2.433           1.060           2.434           1.061
-core_clk range         2.274 to 2.566  1.050 to 1.185  2.344 to 2.655  1.017 to 1.141  2.345 to 2.654  1.019 to 1.141
-ctl_clk insertion      2.288           0.997           2.321           0.980           2.322           0.981
-ctl_clk range          2.281 to 2.299  0.985 to 1.003  2.314 to 2.332  0.969 to 0.987  2.314 to 2.332  0.969 to 0.988
-ctl_clk less core_clk  -0.074          -0.099          -0.111          -0.080          -0.112          -0.080
+core_clk range         2.274 to 2.566  1.050 to 1.185  2.344 to 2.655  1.017 to 1.141  2.346 to 2.654  1.018 to 1.141
+ctl_clk insertion      2.288           0.997           2.321           0.980           2.326           0.982
+ctl_clk range          2.281 to 2.299  0.985 to 1.003  2.314 to 2.332  0.969 to 0.987  2.319 to 2.337  0.970 to 0.989
+ctl_clk less core_clk  -0.074          -0.099          -0.111          -0.080          -0.108          -0.079
 SRAM clock advance     0.918 to 0.980  0.451 to 0.488  0.943 to 1.012  0.436 to 0.469  0.944 to 1.013  0.437 to 0.470
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 
-The rt-10 columns are those of release 1.0's delivered views and the eco-6 columns those of release 1.1's. core_clk reaches 26,798 registers in release 1.0 and 26,878 in release 1.1, and ctl_clk 251 in both. The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
+The rt-10 columns are those of release 1.0's delivered views and the eco-7 columns those of release 1.1's. core_clk reaches 26,798 registers in release 1.0 and 26,878 in release 1.1, and ctl_clk 251 in both. The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
 
 The Liberty models give the clock-tree range from the pin itself, without the driver and without derates, so their figures are lower, most of all on ctl_clk, whose pin carries 0.096 pF in the slow model of rt-10. That model gives ctl_clk 2.105 to 2.151 ns, against 2.314 to 2.332 ns in the rt-10 column. The comparison is in the hand-off record.
 
@@ -263,3 +263,4 @@ Not analysed
 - The phase tolerance was computed at the slow and fast corners only, the two corners that the flow's timer sessions define.
 - In the Liberty models the setup arcs of ``core_rst_n`` and ``ctl_rst_n`` count from the clock pin, while the block bounds those inputs by a delay that leaves the clock latency out. The models therefore overstate the reset pins' setup slack by about the clock latency (2.23 ns on ``core_rst_n`` at slow in the hand-off of rt-10). The block's own figures, in the hand-off record, stand for them.
 - In release 1.0, the bound on reads past the file rests on the fetch logic and was not measured in simulation.
+- Timed on its own delivered maximum-RC SPEF with its own constraints, release 1.1 misses setup at the slow corner by 0.172 ns on 15 endpoints (release 1.0: +0.037 ns). That extraction carries 3.3% more capacitance, and twice the coupling, of sign-off's extraction of the same layout, on which sign-off finds the slow corner met (so-7: +0.071 ns). The chip's timing should be closed with sign-off's figures in mind, or the block's setup margin raised by a further ECO round.

@@ -227,3 +227,18 @@ Not checked
 - The abstract was not placed in a chip. Whether the chip's grid can drop TopVia2 onto the supply straps through the TopMetal1 obstruction, and whether the router reaches the pins through the obstructions at the edge, were not tried. The antenna figures in the abstract were not checked.
 - The model covers the functional mode only. No typical-corner views were written.
 - The model's arcs were compared through the port slacks of one set of constraints, not arc by arc, and not at other port transitions or loads.
+
+Release 1.1 hand-off (ECO run eco-7)
+====================================
+
+``make handoff HANDOFF_LAYOUT=build/eco/pnr/eco``, ``make check-handoff`` and ``make check-handoff-fault`` with the same variable, on eco-7's database (whose DEF the clean ``make signoff`` of commit e7b1e72 rebuilt byte for byte). The views read back as the block: 221,818 instances in the netlist and the routed block without fill, the abstract true of the DEF, both SPEF files consistent (222,193 nets, 2,225.6 pF at maximum RC, 1,748.7 pF at minimum RC), and the timing models within the check's bounds. Block timing on the delivered views:
+
+======  ============  ===========  =================
+corner  setup (ns)    hold (ns)    setup endpoints
+                                   missed
+======  ============  ===========  =================
+slow    -0.172        +0.208       15
+fast    +2.626        +0.056       0
+======  ============  ===========  =================
+
+The slow corner misses setup on the delivered maximum-RC SPEF, whose capacitance is 3.3% above sign-off's extraction of the same layout and whose coupling is about twice sign-off's. Release 1.0 met it there by 0.037 ns. Sign-off's own extraction passes the slow corner (so-7 on eco-6: +0.071 ns). The clock report's ctl_clk-to-core_clk target is missed at maximum RC by 0.008 ns (-0.108 against -0.10), as for release 1.0, and is noted only, because check-clocks judges it on the flow's extraction.
