@@ -112,3 +112,23 @@ test=ctl_reset              9042    10001878    3      10001880
 
 On the patched RTL every run passes, and the workload gives 64.00 cycles a block at read latency 40. The bench's twelve runs took 24.2 s at one job (22.3 s for release 1.0's bench on release 1.0), from the runs' own logs. ``make bench-verilator`` and ``make bench-lint`` cannot build the patched bench, whose includes need the patched folder on the include path, so Verilator builds it only through sign-off.
 
+
+Result
+======
+
+Release 1.1's database is eco-7. The clean ``make signoff`` of commit e7b1e72 rebuilt it byte for byte, and so did CI from a fresh clone at commit cc2f079, which passed in 16 min 28 s. Sign-off run so-9 gave SIGNOFF OPEN with 29 checks passed and equiv open (runs/signoff_runs.rst):
+
+=====================================  =================  =================
+figure                                 release 1.0        release 1.1
+=====================================  =================  =================
+setup, func, slow (sign-off)           +0.401 ns (so-6)   +0.185 ns (so-9)
+hold, func, fast (sign-off)            +0.077 ns (so-6)   +0.077 ns (so-9)
+setup, slow (flow's extraction)        +0.26 ns (rt-10)   +0.10 ns (eco-7)
+hold, fast (flow's extraction)         +0.06 ns (rt-10)   +0.06 ns (eco-7)
+cells added, removed, moved, resized   -                  4,515, 936, 0, 0
+nets rerouted                          -                  7,971
+=====================================  =================  =================
+
+Own checks on eco-6 and eco-7: the floorplan and scan targets (``--routed``), the cell list, clocks at both corners, hold buffers (1,589, 0.399% of the cell area), the four-state reset check of the stitched netlist (``--stitched``), the scan shift through all eight chains (27,129 flops, 64 of 64 bits each), and the ECO's two-step proof against the patched RTL (eco-7, both equivalent) passed; the floorplan, four-state and scan-shift checks each failed on their bad input as they must. Hand-off views of eco-7 were built and checked (runs/handoff.rst).
+
+What failed or stays open: sign-off's equiv leaves 64 unchanged decoder registers undecided between the layout and the resynthesized netlist (signoff/pending, a 'tool:' row), so release 1.1 is not signed off at the release bars. On the delivered maximum-RC SPEF the slow corner misses setup by 0.172 ns (runs/handoff.rst). ``make bench-verilator`` cannot build the patched bench.

@@ -207,3 +207,37 @@ so-8: ECO run eco-7, equiv, frozen and goals only
         u_lane_gen[0].u_lane.u_decode.phase_q[1] and 59 more
 
 The check runs ABC's ``&fraig -x -C 50000; &sat -a -z -C 50000`` on the miter of the layout and the patched netlist, and these points (``done_q``, ``err_q``, ``halted_q``, ``phase_q[1:0]``, ``rest_q[5:1]``, ``tail_q[6:1]`` of every lane) are left at that conflict limit. Their logic in the layout is release 1.0's synthesis of unchanged RTL, and in files.synth the patched synthesis of the same RTL, mapped differently. No difference was found. Rebuilding these registers from the patched netlist as well would copy 27,424 gates of the decoder's loop into the layout, an ECO of one eighth of the block, so it was not done. The item stands in signoff/pending with a 'tool:' reason, and the project's own proof of the ECO netlist against the patched RTL stands in: ``make eco-equiv`` proved the edits applied to release 1.0's placed netlist equal to the patched RTL (eqcheck, mode replace, guided by release 1.0's synthesis, about 8 minutes) and the ECO's routed netlist equal to that netlist register by register (strict mode). The same first proof guided by both syntheses' stages ended with no answer at its one-hour budget.
+
+so-9: make signoff of release 1.1 from a fresh clone
+====================================================
+
+``make signoff`` from a fresh clone at commit e7b1e72: release 1.0's database rebuilt from an empty build folder (its DEF equal to rt-10's), the ECO applied (its DEF equal to eco-7's, byte for byte), the GDS streamed, then ``signoff run signoff/pjd_eco.toml -j 6 --record`` under version 1.6d, with equiv listed in signoff/pending:
+
+::
+
+  PASS  slack        36 of 36 items passed, 627 s
+  PASS  frozen       6 of 6 items passed, 816 s
+        note: placement: frozen.except allows 936 changes
+  PASS  gatesim      24 of 24 items passed, 1876 s
+  PASS  mutants      2 of 2 items passed
+  PASS  rtl          ...
+        note: not a full proof: 2673 of 84153 compare points rest on 20000 random cycles
+  figures: ... cell_area_um2=3.6663e+06 ... power_mw=146.72 ... setup_slack_ns=0.18501 hold_slack_ns=0.0771 ...
+  SIGNOFF OPEN pjd_eco (not signed off): 29 passed; open: equiv; not applicable: rebuilt, levels, faults, record
+
+=======================  =====================  =====================
+figure                   so-6 (release 1.0)     so-9 (release 1.1)
+=======================  =====================  =====================
+setup, func, slow        +0.401 ns              +0.185 ns
+hold, func, fast         +0.077 ns              +0.077 ns
+static drop, worst rail  0.089%                 0.089%
+power, workload          146.0 mW               146.7 mW
+cell area                3,629,257 um2          3,666,266 um2
+wire length              12.05 m                12.49 m
+coverage                 95.5% / 95.0%          95.6% / 95.3%
+mutants                  28 of 30, 17 of 20     28 of 30, 17 of 20
+bench run time           22.2 s                 34.4 s, beside the layout checks
+frozen figures           -                      4,515 added, 936 removed, 0 moved, 0 resized, 7,971 nets rerouted
+=======================  =====================  =====================
+
+runs/signoff.csv now holds so-9's figures under pjd_eco. The run with --release cannot pass while equiv is open, so none was made. The own checks of the same make signoff ran after the command; their results are those given in runs/eco.rst for the same database.
