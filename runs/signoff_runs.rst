@@ -206,7 +206,7 @@ so-8: ECO run eco-7, equiv, frozen and goals only
         u_lane_gen[0].u_lane.err_q, u_lane_gen[0].u_lane.halted_q, u_lane_gen[0].u_lane.u_decode.phase_q[0],
         u_lane_gen[0].u_lane.u_decode.phase_q[1] and 59 more
 
-The check runs ABC's ``&fraig -x -C 50000; &sat -a -z -C 50000`` on the miter of the layout and the patched netlist, and these points (``done_q``, ``err_q``, ``halted_q``, ``phase_q[1:0]``, ``rest_q[5:1]``, ``tail_q[6:1]`` of every lane) are left at that conflict limit. Their logic in the layout is release 1.0's synthesis of unchanged RTL, and in files.synth the patched synthesis of the same RTL, mapped differently. No difference was found. Rebuilding these registers from the patched netlist as well would copy 27,424 gates of the decoder's loop into the layout, an ECO of one eighth of the block, so it was not done. The item stands in signoff/pending with a 'tool:' reason, and the project's own proof of the ECO netlist against the patched RTL stands in: ``make eco-equiv`` proved the edits applied to release 1.0's placed netlist equal to the patched RTL (eqcheck, mode replace, guided by release 1.0's synthesis, about 8 minutes) and the ECO's routed netlist equal to that netlist register by register (strict mode). The same first proof guided by both syntheses' stages ended with no answer at its one-hour budget.
+The check runs ABC's ``&fraig -x -C 50000; &sat -a -z -C 50000`` on the miter of the layout and the patched netlist, and these points (``done_q``, ``err_q``, ``halted_q``, ``phase_q[1:0]``, ``rest_q[5:1]``, ``tail_q[6:1]`` of every lane) are left at that conflict limit. Their logic in the layout is release 1.0's synthesis of unchanged RTL, and in files.synth the patched synthesis of the same RTL, mapped differently. No difference was found. Rebuilding these registers from the patched netlist as well would copy 27,424 gates of the decoder's loop into the layout, an ECO of one eighth of the block, so it was not done. The item stands in signoff/pending with a 'tool:' reason, and the project's own proof of the ECO netlist against the patched RTL stands in: ``make eco-equiv`` proved the edits applied to release 1.0's placed netlist equal to the patched RTL (mode replace, guided by release 1.0's synthesis, about 8 minutes) and the ECO's routed netlist equal to that netlist register by register (strict mode). The same first proof guided by both syntheses' stages ended with no answer at its one-hour budget.
 
 so-9: make signoff of release 1.1 from a fresh clone
 ====================================================
