@@ -129,6 +129,6 @@ cells added, removed, moved, resized   -                  4,515, 936, 0, 0
 nets rerouted                          -                  7,971
 =====================================  =================  =================
 
-Own checks on eco-6 and eco-7: the floorplan and scan targets (``--routed``), the cell list, clocks at both corners, hold buffers (1,589, 0.399% of the cell area), the four-state reset check of the stitched netlist (``--stitched``), the scan shift through all eight chains (27,129 flops, 64 of 64 bits each), and the ECO's two-step proof against the patched RTL (eco-7, both equivalent) passed; the floorplan, four-state and scan-shift checks each failed on their bad input as they must. Hand-off views of eco-7 were built and checked (runs/handoff.rst).
+Own checks on eco-6 and eco-7: the floorplan and scan targets (``--routed``), the cell list, clocks at both corners, hold buffers (1,589, 0.399% of the cell area), the four-state reset check of the stitched netlist (``--stitched``), the scan shift through all eight chains (27,129 flops, 64 of 64 bits each), and the ECO's two-step proof against the patched RTL (eco-7, both equivalent, in the working copy; in so-9's own make signoff the proof was still running when this record was written) passed; the floorplan, four-state and scan-shift checks each failed on their bad input as they must. Hand-off views of eco-7 were built and checked (runs/handoff.rst).
 
 What failed or stays open: sign-off's equiv leaves 64 unchanged decoder registers undecided between the layout and the resynthesized netlist (signoff/pending, a 'tool:' row), so release 1.1 is not signed off at the release bars. On the delivered maximum-RC SPEF the slow corner misses setup by 0.172 ns (runs/handoff.rst). ``make bench-verilator`` cannot build the patched bench.

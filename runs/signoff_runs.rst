@@ -240,4 +240,4 @@ bench run time           22.2 s                 34.4 s, beside the layout checks
 frozen figures           -                      4,515 added, 936 removed, 0 moved, 0 resized, 7,971 nets rerouted
 =======================  =====================  =====================
 
-runs/signoff.csv now holds so-9's figures under pjd_eco. The run with --release cannot pass while equiv is open, so none was made. The own checks of the same make signoff ran after the command; their results are those given in runs/eco.rst for the same database.
+runs/signoff.csv now holds so-9's figures under pjd_eco. The run with --release cannot pass while equiv is open, so none was made. The own checks of the same make signoff then ran on the ECO database: the floorplan and scan targets, the cell list, clocks, hold buffers, the four-state reset check and the scan shift passed. Its equivalence proof was still searching (1,020 s into its first step, against about 8 minutes for the same proof on the identical netlists in the working copy, which passed both steps) when this record was written, and its checks on bad inputs had not started, so they are not recorded for so-9.
