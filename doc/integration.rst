@@ -26,7 +26,7 @@ file                                        content
 
 Each SPEF must be read with the Liberty models and constraints of its own corner, the maximum RC file with the slow corner and the minimum RC file with the fast corner. Neither file is meant for the other corner. Both come from one extraction of the routed database with the kit's OpenRCX rules and the cut resistances that sign-off sets. The rules are nominal only, so maximum and minimum RC take their capacitance times 1.12 and 0.88, and the two files differ only in their capacitance unit (1.12 and 0.88 pF). The Liberty models and the port budgets of each corner were written on that corner's SPEF.
 
-In the hand-off of rt-10 the two files hold 2,123 pF at maximum RC and 1,668 pF at minimum RC. That is 3.3% more than sign-off's own extraction of the same layout in so-6 (2,055 and 1,615 pF), because the router's extractor and sign-off's differ, so timing on the delivered files is slightly pessimistic against sign-off's. The comparison is in the hand-off record.
+In the hand-off of rt-10 the two files hold 2,123 pF at maximum RC and 1,668 pF at minimum RC. That is 3.3% more than sign-off's own extraction of the same layout in so-6 (2,055 and 1,615 pF), because the router's extractor and sign-off's differ, so timing on the delivered files is slightly pessimistic against sign-off's. The comparison is in the hand-off record, and its effect on timing in Timing correlation.
 
 Outline and layers
 ==================
@@ -157,6 +157,60 @@ The limiting lines of the fast corner, from ``make clock-phase`` on rt-9:
 
 The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes, for release 1.0. On release 1.1 (ECO run eco-7, flow extraction) the same computation gives 0.170 ns early and 0.203 ns late at the fast corner, and 0.647 ns early and 0.471 ns late at the slow corner, in both modes, so release 1.1 wants ctl_clk between 0.170 ns before and 0.203 ns after core_clk. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
 
+Timing correlation
+==================
+
+A chip-level run that times the block from the delivered netlist and SPEF should reproduce the hand-off figures below, which the router's timer gives on the delivered views. The Liberty models give the block's port slacks within 0.02 ns, apart from the reset inputs (the hand-off record, Liberty). Sign-off's own figures are higher and will not be reproduced at the chip level.
+
+=================  ==============  ==============  ==============  ==============
+figure (ns)        rt-10 hand-off  so-6 (rt-10)    eco-7 hand-off  so-9 (eco-7)
+=================  ==============  ==============  ==============  ==============
+setup, func, slow  +0.0373         +0.401          -0.172          +0.185
+hold, func, fast   +0.0562         +0.077          +0.056          +0.077
+=================  ==============  ==============  ==============  ==============
+
+The hand-off figures hold for the settings below. With the delivered constraints the worst hold at fast is an output port path, 0.3 ps below the +0.0565 ns that the mode's own constraints give (the hand-off record, Two-corner parasitics).
+
+=============  ===============================================================================
+setting        hand-off timing
+=============  ===============================================================================
+parasitics     the delivered SPEF of the corner, maximum RC at slow and minimum RC at fast
+cell Liberty   the kit's SG13G2 standard-cell views, revision 0.1.4, of the same corner
+SRAM Liberty   the kit's views of the same corner (-55 C at the fast corner)
+constraints    the delivered file of the mode and corner
+corners        one corner loaded in each timer session
+variation      5% early and late derates on cells and nets, as the constraints set them
+uncertainty    0.25 ns setup and 0.05 ns hold, as the constraints set them
+clocks         propagated, with clock reconvergence pessimism removed
+=============  ===============================================================================
+
+Sign-off times the same layout in a session of its own for each mode and corner, with its own extraction and the copy of the SG13G2 cell views that ships with the flow scripts' platform, which is revision 0.1.3. Correlation run corr-1 started from the hand-off timing of rt-10 and moved one setting at a time to sign-off's, in the functional mode at the slow corner:
+
+====  ==========================================================  ==========  =======
+step  setting moved to sign-off's                                 setup (ns)  change
+====  ==========================================================  ==========  =======
+0     none, the delivered maximum-RC SPEF                         +0.0373
+1     parasitics, so-6's slow SPEF                                +0.1543     +0.1170
+2     cell Liberty, revision 0.1.3                                +0.4011     +0.2468
+3     no corner defined in the session                            +0.4011     0
+4     clocks propagated once more after the constraints           +0.4011     0
+5     analysis type set to on-chip variation                      +0.4011     0
+6     SPEF read again after the constraints                       +0.4011     0
+7     sign-off's mode and corner variables, no per-layer wire RC  +0.4011     0
+8     layout read from its DEF with the platform's LEF            +0.4011     0
+9     one thread                                                  +0.4011     0
+10    port budgets against so-6's reference pins                  +0.4011     0
+so-6  sign-off                                                    +0.4012
+====  ==========================================================  ==========  =======
+
+The constraints file, the derates, the uncertainty, reconvergence pessimism removal, the recovery and removal checks and the SRAM views are the same in both sessions and were not steps.
+
+Two settings make the whole difference. Sign-off's extraction holds 3.3% less capacitance than the delivered SPEF (see Views) and half its coupling, which is worth 0.117 ns. The remaining 0.247 ns is the cell Liberty. The two revisions' delay and transition tables agree within 0.7%, and their timing checks are the same for the scan flops that the block uses, but revision 0.1.4 gives nearly every input pin a capacitance range. The timer loads late paths with the top of the range, a median 8.5% above the nominal pin capacitance, and early paths with the bottom. Revision 0.1.3 puts the nominal value at both ends. The kit's views with their ranges removed give +0.4010 ns (corr-1), as revision 0.1.3 does. After step 2 every register and SRAM setup endpoint agrees with so-6 within 4.3 ps. At the fast corner, with the mode's own constraints, the cell Liberty moves the worst hold from +0.0565 to +0.0769 ns (corr-1, so-6's SPEF), against +0.077 ns in so-6, so it explains that difference as well. Sign-off's timer, given revision 0.1.4 on so-6's SPEF, reports +0.1547 ns (corr-1), so the two timers agree once their inputs do.
+
+The flow, the delivered models and the constraints' port budgets all rest on revision 0.1.4, so the chip must be timed with that revision. A chip timed with revision 0.1.3 would see +0.301 ns on the delivered maximum-RC SPEF of rt-10 (corr-1).
+
+The timers differ in one point that the worst slack does not show. For an output's ``-max`` delay against a reference pin, the router's timer counts from the pin's early arrival and gives back the reconvergence pessimism of the common clock path, whereas sign-off's timer counts from the late arrival without that credit. With the same views the router's timer therefore puts the output ports 33 to 180 ps lower than so-6 does (``m_axi_awaddr[19]`` +2.119 ns against +2.262 ns). The delivered constraints give each budget as a number, so a chip-level run follows the hand-off figures there too.
+
 Resets
 ======
 
@@ -263,4 +317,4 @@ Not analysed
 - The phase tolerance was computed at the slow and fast corners only, the two corners that the flow's timer sessions define.
 - In the Liberty models the setup arcs of ``core_rst_n`` and ``ctl_rst_n`` count from the clock pin, while the block bounds those inputs by a delay that leaves the clock latency out. The models therefore overstate the reset pins' setup slack by about the clock latency (2.23 ns on ``core_rst_n`` at slow in the hand-off of rt-10). The block's own figures, in the hand-off record, stand for them.
 - In release 1.0, the bound on reads past the file rests on the fetch logic and was not measured in simulation.
-- Timed on its own delivered maximum-RC SPEF with its own constraints, release 1.1 misses setup at the slow corner by 0.172 ns on 15 endpoints (release 1.0: +0.037 ns). That extraction carries 3.3% more capacitance, and twice the coupling, of sign-off's extraction of the same layout, on which sign-off finds the slow corner met (so-7: +0.071 ns). The chip's timing should be closed with sign-off's figures in mind, or the block's setup margin raised by a further ECO round.
+- Timed on its own delivered maximum-RC SPEF with its own constraints, release 1.1 misses setup at the slow corner by 0.172 ns on 15 endpoints (release 1.0: +0.037 ns). On sign-off's extraction of the same layout it still misses by 0.061 ns with the kit's cell Liberty (corr-1). Sign-off finds the slow corner met (so-9: +0.185 ns) because it reads revision 0.1.3 of the cell views, with which corr-1 gives +0.184 ns on so-9's SPEF (see Timing correlation). The block's setup margin at the slow corner must be raised by a further ECO round, or the chip's timing must allow for the miss.

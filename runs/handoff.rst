@@ -223,7 +223,7 @@ Not checked
 ===========
 
 - The GDS is the flow's stream of rt-9, copied unchanged. It was not compared with the rt-8 stream that so-5 passed, and DRC and LVS were not run again on it.
-- The delivered timing rests on the hand-off's own extraction at the two corners, which holds 3.3% more capacitance than sign-off's (see Two-corner parasitics), and on the router's timer, so its slack differs from so-6's (+0.401 ns setup at slow on rt-10).
+- The delivered timing rests on the hand-off's own extraction at the two corners, which holds 3.3% more capacitance than sign-off's (see Two-corner parasitics), and on the kit's cell Liberty, so its slack differs from so-6's (+0.401 ns setup at slow on rt-10). Timing correlation below accounts for the difference.
 - The abstract was not placed in a chip. Whether the chip's grid can drop TopVia2 onto the supply straps through the TopMetal1 obstruction, and whether the router reaches the pins through the obstructions at the edge, were not tried. The antenna figures in the abstract were not checked.
 - The model covers the functional mode only. No typical-corner views were written.
 - The model's arcs were compared through the port slacks of one set of constraints, not arc by arc, and not at other port transitions or loads.
@@ -241,4 +241,103 @@ slow    -0.172        +0.208       15
 fast    +2.626        +0.056       0
 ======  ============  ===========  =================
 
-The slow corner misses setup on the delivered maximum-RC SPEF, whose capacitance is 3.3% above sign-off's extraction of the same layout and whose coupling is about twice sign-off's. Release 1.0 met it there by 0.037 ns. Sign-off's own extraction passes the slow corner (so-7 on eco-6: +0.071 ns). The clock report's ctl_clk-to-core_clk target is missed at maximum RC by 0.008 ns (-0.108 against -0.10), as for release 1.0, and is noted only, because check-clocks judges it on the flow's extraction.
+The slow corner misses setup on the delivered maximum-RC SPEF, whose capacitance is 3.3% above sign-off's extraction of the same layout and whose coupling is about twice sign-off's. Release 1.0 met it there by 0.037 ns. Sign-off's own extraction passes the slow corner (so-7 on eco-6: +0.071 ns), but only with the older cell Liberty that sign-off reads (see Timing correlation). The clock report's ctl_clk-to-core_clk target is missed at maximum RC by 0.008 ns (-0.108 against -0.10), as for release 1.0, and is noted only, because check-clocks judges it on the flow's extraction.
+
+Timing correlation (corr-1)
+===========================
+
+Correlation run corr-1 looked for what separates the hand-off timing of rt-10 (+0.0373 ns worst setup, func, slow) from so-6's (+0.401 ns). Sign-off's work folder of so-6 was still in place (``/var/cache/pjd/release/build/signoff/pjd``, the build folder of the release clone), with its SPEF of each corner, its copies of the SRAM views, its session script for each mode and corner, and its reports and endpoint slacks. Its session reads the platform's copy of the SG13G2 cell views (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision 0.1.3, where the flow and the hand-off read the restricted views that ``make lib`` derives from the kit, revision 0.1.4.
+
+Every step ran in ``/var/cache/pjd/h2`` as one session of the router's timer with four threads, on one corner. The delivered SPEFs of rt-10 were written there again by ``flow/handoff_spef.tcl`` with the hand-off's settings, since ``build/handoff`` now holds the views of eco-7. The session script (``corr.tcl`` in the run folder) reads ``build/pnr/8_eco.odb``, the views of ``flow/settings.tcl`` and ``constraints/pjd_func.sdc`` as the block job of ``scripts/handoff_timing.tcl`` does, and each step moves one more setting to sign-off's. The endpoint slacks of every step were compared with so-6's.
+
+====  =============================================================  ==========  =========
+step  setting moved to sign-off's                                    setup slow  hold slow
+====  =============================================================  ==========  =========
+0     none, the delivered maximum-RC SPEF                            +0.0373     +0.2085
+1     parasitics, so-6's slow SPEF                                   +0.1543     +0.2068
+2     cell Liberty, the platform's revision 0.1.3                    +0.4011     +0.2428
+3     no corner defined                                              +0.4011     +0.2428
+4     ``set_propagated_clock`` on every clock after the constraints  +0.4011     +0.2428
+5     ``set_operating_conditions -analysis_type on_chip_variation``  +0.4011     +0.2428
+6     SPEF read again after the constraints                          +0.4011     +0.2428
+7     SIGNOFF_CORNER, _ROLE and _MODE set, no per-layer wire RC      +0.4011     +0.2428
+8     layout read from so-6's DEF with the platform's LEF            +0.4011     +0.2428
+9     one thread                                                     +0.4011     +0.2428
+10    port budgets against so-6's reference pins                     +0.4011     +0.2425
+so-6  sign-off                                                       +0.4012     +0.2425
+====  =============================================================  ==========  =========
+
+Step 0 gives the figures of the hand-off record, and step 1 the figure read by hand earlier. The constraints file is the same as at so-6's commit, and the derates, uncertainty, reconvergence pessimism removal, recovery and removal checks and SRAM views are common to both sessions, so they are not steps. Sign-off's SRAM views differ from the kit's only in how one ``max_capacitance`` is written.
+
+The worst path of step 1 shows the cause. On the same SPEF, the flop output of the path to ``place_q[70]`` sees a larger load and is slower with revision 0.1.4 (load in fF in so-6's report and in pF in the router's):
+
+::
+
+  so-6     4   23.1680  0.1394  0.4529  3.1226 v u_lane_gen[1].u_lane.u_decode.k_q[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+  step 1   4    0.0247  0.1454  0.4609  3.1564 v u_lane_gen[1].u_lane.u_decode.k_q[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+  step 2   4    0.0232  0.1394  0.4531  3.1229 v u_lane_gen[1].u_lane.u_decode.k_q[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+
+That path has +0.4182 ns in so-6, +0.1543 ns in step 1 and +0.4178 ns in step 2. The two revisions' delay and transition tables differ by at most 0.7%, in ten cells at slow and fast, and their timing checks differ only for flops that the block does not use (the block holds ``sg13g2_sdfrbpq_1`` and ``_2`` only). Revision 0.1.4 gives 248 of the 252 input pin edges of the restricted views a capacitance range, whose top lies a median 8.5% (at most 65%) above the nominal value and whose bottom a median 9.4% below it at slow (9.9% and 10.5% at fast). The timer takes the top on late paths and the bottom on early ones. Revision 0.1.3 gives the nominal value at both ends.
+
+Side runs, each one session:
+
+========================================================================  ==========  =========
+run                                                                       setup slow  hold fast
+========================================================================  ==========  =========
+kit views with their capacitance ranges removed, so-6's SPEF              +0.4010
+revision 0.1.3, delivered maximum-RC SPEF                                 +0.3009
+sign-off's timer with so-6's session script and views, so-6's SPEF        +0.4012
+sign-off's timer with so-6's session script, revision 0.1.4, so-6's SPEF  +0.1547
+fast corner, delivered minimum-RC SPEF                                                +0.0565
+fast corner, so-6's fast SPEF                                                         +0.0565
+fast corner, so-6's fast SPEF, revision 0.1.3                                         +0.0769
+so-6                                                                      +0.4012     +0.0770
+eco-7, delivered maximum-RC SPEF                                          -0.1722
+eco-7, delivered maximum-RC SPEF, revision 0.1.3                          +0.0597
+eco-7, so-9's slow SPEF                                                   -0.0611
+eco-7, so-9's slow SPEF, revision 0.1.3                                   +0.1844
+so-9                                                                      +0.1850
+========================================================================  ==========  =========
+
+The sign-off timer runs used a copy of so-6's session script in the run folder, with its folder, project root and libraries changed, so the reports of so-6 stayed as they were (3 min 10 s on one thread). Its worst setup with revision 0.1.4 is within 0.4 ps of the router's timer in step 1, and its worst hold at slow is +0.2098 ns against +0.2068 ns, so the two timers agree once their views do.
+
+After step 2 the 81,414 endpoints of so-6's late checks compare as follows, in ps of the step's slack less so-6's:
+
+==============  =========  ======  ======  =======
+checks          endpoints  median  lowest  highest
+==============  =========  ======  ======  =======
+register, SRAM  54,863     -0.06   -4.24   +2.81
+recovery        26,373     -0.91   -2.53   +0.39
+output port     178        -143.1  -180.3  -32.8
+==============  =========  ======  ======  =======
+
+The output ports do not come closer when so-6's reference pins are given (step 10, -179.5 to +0.1 ps). The two timers count an output's ``-max`` delay against a reference pin differently, as the path reports of ``m_axi_awaddr[19]`` on the same reference pin show:
+
+::
+
+  router's timer, step 10   10.3124 ^ u_lane_gen[1].u_lane.u_huff.values_q[821]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                             0.0648   clock reconvergence pessimism     2.0832   slack (MET)
+  sign-off's timer          10.5565 ^ u_lane_gen[1].u_lane.u_huff.values_q[821]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                             0.0000   clock reconvergence pessimism     2.2617   slack (MET)
+
+The router's timer takes the pin's early arrival with the credit of the common clock path, and sign-off's its late arrival without credit. The output ports are far from the worst path in both. The delivered constraints carry the budgets as numbers, and a chip's timer reading them reproduces the router's figures (see Constraints).
+
+The router's timer cannot read sign-off's database, whose schema is older (0.129 against 0.139), so step 8 read the DEF from which sign-off made it, with the platform's LEFs, as sign-off does. That DEF is rt-10's.
+
+Not checked in corr-1: the shift mode, the typical corner, and the delivered constraint files of rt-10, which were not written again. The hand-off record shows that the mode's own constraints give the same worst slacks. The fast corner was run for steps 0 to 2 only.
+
+One corner a session
+====================
+
+``make handoff`` already writes each Liberty model in a timer session with only its own corner loaded, so neither ``flow/handoff.tcl`` nor the recipe was changed. The recipe runs ``flow/handoff.tcl`` once for each corner with ``CORNER`` set, and the script sets its list of corners to that one before it reads the views. The session logs of the eco-7 hand-off (``build/handoff/work``) read the views of their own corner and no others:
+
+::
+
+  views_fast.log: read build/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  views_fast.log: read /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+  views_fast.log: read /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+  views_fast.log: read build/handoff/pjd_fast_1p32V_m40C.spef
+  views_slow.log: read build/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  views_slow.log: read build/handoff/pjd_slow_1p08V_125C.spef
+
+The log of the rt-10 hand-off shows the same recipe line, ``CORNER=$corner ... -log build/handoff/work/views_$corner.log flow/handoff.tcl``, inside the loop over the corners. The fast model carries fast delays. Its core_clk tree paths run from 0.564 to 1.134 ns, against 1.353 to 2.614 ns in the slow model (eco-7), and ``check-handoff`` matched both to their own corner's block within 1 ps.
