@@ -34,6 +34,15 @@ $(ECO_NETLIST): $(ECO_SRC)/applied.txt $(SYNTH_SDC) $(LIB_VIEWS) $(SYNTH_SCRIPT)
 $(ECO_SYNTH_DIR)/check_cells.txt: $(ECO_NETLIST) $(APPROVED) scripts/check_cells.py
 	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $< | tee $@
 
+# patched bench, through the bench targets
+# it is built in a folder of its own, because a release 1.0 binary newer than the copy would be taken as up to date
+eco_bench = TB_BUILD=$(TB_BUILD)/eco BENCH_FILES=$(ECO_SRC)/tb/pjd_tb.sv BENCH_INCLUDES=$(ECO_SRC)/tb \
+	BENCH_RTL="$(ECO_FILES)"
+
+.PHONY: eco-bench eco-bench-verilator eco-bench-lint
+eco-bench eco-bench-verilator eco-bench-lint: eco-%: $(ECO_SRC)/applied.txt
+	$(MAKE) $* $(eco_bench)
+
 # cones of the changed registers, as edits of release 1.0's routed database
 # the patch changes the request logic of every lane's fetch unit and adds its count of beats left
 ECO_PNR_DIR := $(ECO_DIR)/pnr

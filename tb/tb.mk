@@ -1,7 +1,8 @@
 TB_BUILD := build/tb
 BENCH_TOP := pjd_tb
 BENCH_FILES := tb/pjd_tb.sv
-BENCH_SOURCES := $(wildcard tb/pjd_tb*.sv)
+BENCH_SOURCES := $(wildcard $(dir $(firstword $(BENCH_FILES)))pjd_tb*.sv)
+BENCH_INCLUDES ?=
 BENCH_RTL ?= $(if $(SYNTH_FILES),$(SYNTH_FILES),rtl/pjd_pkg.sv $(filter-out rtl/pjd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BENCH_TESTS := workload sampling scans geometry wide window corrupt stalls axi_errors registers core_reset ctl_reset
 BENCH_PERIOD_NS := 8
@@ -14,7 +15,7 @@ KIT_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_LIBRARY := $(addprefix -v ,$(KIT_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(MACROS),$(KIT_SRAM_VERILOG)/$(macro).v))
 BENCH_CELLS := $(TB_BUILD)/models/sg13g2_slgcp_1.v $(TB_BUILD)/models/sg13g2_mux2_1.v
-BENCH_DESIGN = $(BENCH_CELLS) $(BENCH_LIBRARY) $(BENCH_RTL)
+BENCH_DESIGN = $(strip $(BENCH_CELLS) $(BENCH_LIBRARY) $(addprefix +incdir+,$(BENCH_INCLUDES)) $(BENCH_RTL))
 
 # the kit's models of the cells that the RTL instantiates are built on UDPs that Verilator does not take,
 # so plain ones are written here
