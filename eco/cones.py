@@ -9,10 +9,13 @@ which the routed layout carries under the same register, port and macro names.
 """
 
 import argparse
+import os
 import random
 import re
 import sys
 from collections import defaultdict
+
+import prove
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+\])?|\d+'[bh][0-9a-fA-F]+|\d+|[(){},;.\[\]:]")
 PATTERNS = 2048
@@ -372,6 +375,11 @@ def main():
                         help="patterns of the roots that the patch may change or add")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--conflicts", type=int, default=10000, help="conflict limit of each proof")
+    parser.add_argument("--abc", default="yosys-abc", help="the SAT sweeper")
+    parser.add_argument("--undecided", choices=("rebuild", "keep"), default="rebuild",
+                        help="whether a root that no proof settles is rebuilt or kept as the layout has it")
+    parser.add_argument("--work", required=True, help="folder for the sweeper's files")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--frozen", help="TOML part of the frozen table: the names that the ECO may change")
@@ -398,12 +406,23 @@ def main():
     release_roots, release_registers = roots(release, library, macros, release_values)
     patched_roots, patched_registers = roots(patched, library, macros, patched_values)
 
-    # the data inputs of the registers that the patch names are copied whether or not the patterns show a change
-    changed = sorted(key for key in patched_roots if key in release_roots and (
-        patched_roots[key][0] != release_roots[key][0]
-        or (key.endswith(":D") and any(re.fullmatch(pattern, key) for pattern in args.expect))))
+    # a root that the patterns cannot tell apart is changed unless a proof shows it equal, and the data inputs
+    # of the registers that the patch names are copied whatever the patterns and the proof say
+    common = [key for key in patched_roots if key in release_roots]
+    differ = {key for key in common if patched_roots[key][0] != release_roots[key][0]}
     added = sorted(key for key in patched_roots if key not in release_roots)
     removed = sorted(key for key in release_roots if key not in patched_roots)
+    layout_values = Simulation(layout, library, macros, leaf_values)
+    os.makedirs(args.work, exist_ok=True)
+    verdict, layout_partners = prove.classify(
+        [key for key in common if not key.endswith(":CLK")], differ, added, release, patched, layout, library,
+        release_values, patched_values, layout_values, release_roots, patched_roots, args.conflicts,
+        python_expression, args.work, args.abc, lambda line: print(f"proof: {line}", flush=True))
+    undecided = sorted(key for key, kind in verdict.items() if kind == "undecided")
+    differ |= {key for key, kind in verdict.items() if kind == "changed"}
+    rebuilt = undecided if args.undecided == "rebuild" else []
+    changed = sorted(key for key in common if key in differ or key in rebuilt or (
+        key.endswith(":D") and any(re.fullmatch(pattern, key) for pattern in args.expect)))
 
     # a register that only one netlist keeps is left as the layout has it where no root that reads it
     # changes, since the other synthesis found it unobservable
@@ -456,14 +475,20 @@ def main():
     report = open(args.report, "w")
     report.write(f"cells: release netlist {len(release.cells)}, patched netlist {len(patched.cells)}, "
                  f"layout {len(layout.cells)}\n")
-    report.write(f"roots compared on {PATTERNS} random patterns: {len(patched_roots)}; "
-                 f"changed {len(changed)}, new {len(added)}, removed {len(removed)}\n")
+    proved = sum(1 for kind in verdict.values() if kind == "proved")
+    report.write(f"roots: {len(patched_roots)} in the patched netlist, {len(common)} in both; "
+                 f"{len(differ)} differ on {PATTERNS} random patterns or a solver's pattern, {proved} proved equal, "
+                 f"{len(undecided)} undecided at {args.conflicts} conflicts; new {len(added)}, removed {len(removed)}\n")
     unexplained = list(removed)
     for key in matched_keys:
         report.write(f"matched  {key}   kept by one synthesis only, no reader changes; the layout follows the patched netlist\n")
     for key in reread:
         report.write(f"reread   {key}   reads a register that one synthesis only keeps, rebuilt from the patched netlist\n")
-    for kind, keys in (("changed", changed), ("new", added), ("removed", removed)):
+    for key in undecided:
+        action = "rebuilt from the patched netlist" if key in rebuilt else "kept as the layout has it"
+        report.write(f"undecided {key}   no proof within the conflict limit, {action}\n")
+    for kind, keys in (("changed", [key for key in changed if key not in undecided]), ("new", added),
+                       ("removed", removed)):
         for key in keys:
             explained = kind != "removed" and (any(re.fullmatch(pattern, key) for pattern in args.expect)
                                                or key in reread or key.split(":")[1] in matched_names)
@@ -480,7 +505,7 @@ def main():
             new_registers[name] = patched_roots[key][1]
     for key in changed:
         kind, name, pin = key.split(":", 2)
-        if kind == "reg" and pin != "D":
+        if kind == "reg" and pin != "D" and key not in undecided:
             unexplained.append(key)
         if kind == "reg" and release.pins[release_registers[name]]["CLK"] != patched.pins[patched_registers[name]]["CLK"] \
                 and patched.drivers.get(patched.pins[patched_registers[name]]["CLK"]) is not None:
@@ -508,6 +533,27 @@ def main():
             return layout.pins[name][rest[0]]
         raise SystemExit(f"no layout net carries {leaf}")
 
+    # a patched net that the sweep proved equal to a layout net ends the copy there, at the net of the same
+    # name where that is one of them
+    # nets that read a register which the ECO removes stay out, even where that register does not reach
+    # their value, since the removal would otherwise leave them undriven
+    tainted = set()
+    stack = [layout.pins[instance]["Q"] for instance, cell in layout.cells.items()
+             if cell in library.sequential and register_name(instance) in dropped]
+    while stack:
+        net = stack.pop()
+        if net in tainted:
+            continue
+        tainted.add(net)
+        for load, _ in layout.loads.get(net, ()):
+            cell = layout.cells[load]
+            if cell not in library.sequential and cell not in macros:
+                stack.extend(n for p, n in layout.pins[load].items() if p in library.outputs[cell])
+
+    def layout_partner(net):
+        found = [other for other in layout_partners.get(net, ()) if other not in tainted]
+        return found[0] if found else None
+
     def layout_net(root_net):
         """The layout net of a patched net, with the gates of its cone created where needed."""
         stack = [(root_net, False)]
@@ -517,6 +563,10 @@ def main():
                 continue
             if patched_values.leaf(net) is not None:
                 copied[net] = layout_leaf(net)
+                continue
+            partner = layout_partner(net)
+            if partner is not None:
+                copied[net] = partner
                 continue
             instance, pin = patched.drivers[net]
             inputs = sorted((p, n) for p, n in patched.pins[instance].items() if p != pin)
@@ -565,10 +615,11 @@ def main():
             continue
         target = layout_net(net)
         if kind == "reg":
-            rewires.append((instance if name in new_registers else layout_registers[name], pin, target))
-        else:
-            if instance not in layout.cells:
-                raise SystemExit(f"{kind} {instance} is not in the layout")
+            instance = instance if name in new_registers else layout_registers[name]
+        elif instance not in layout.cells:
+            raise SystemExit(f"{kind} {instance} is not in the layout")
+        # a rebuilt input whose whole cone is proved equal to the net that it reads already stays as it is
+        if layout.pins.get(instance, {}).get(pin) != target:
             rewires.append((instance, pin, target))
 
     # gates of the layout that drive nothing once the rewired inputs leave their old nets
@@ -576,7 +627,8 @@ def main():
     for instance, pin, _ in rewires:
         if instance in layout.pins and pin in layout.pins[instance]:
             cut[layout.pins[instance][pin]] += 1
-    remaining = {net: len(layout.loads.get(net, ())) - count for net, count in cut.items()}
+    reread_nets = {net for _, _, net in connections + rewires if not net.startswith(args.prefix)}
+    remaining = {net: len(layout.loads.get(net, ())) - count + (net in reread_nets) for net, count in cut.items()}
     removed_cells = []
     stack = [net for net, count in remaining.items() if count == 0]
     for name in dropped:
@@ -600,7 +652,7 @@ def main():
             continue
         outputs = [n for p, n in layout.pins[driver].items() if p in library.outputs[cell]]
         if any(remaining.get(n, len(layout.loads.get(n, ()))) > 0 or layout.bits.get(n) == "output"
-               for n in outputs):
+               or n in reread_nets for n in outputs):
             continue
         if driver in removed_cells:
             continue
@@ -656,6 +708,7 @@ def main():
             frozen.write("]\n")
 
     touched = {net for _, _, net in connections if not net.startswith(args.prefix)} | set(cut)
+    touched |= {net for name in removed_cells for net in layout.pins[name].values()}
     report.write(f"layout nets that gain or lose a pin: {len(touched)}, new nets {len(nets)}\n")
     report.write(f"new registers {len(registers)}, copied gates {len(cells)}, "
                  f"inputs rewired {len(rewires)}, layout gates left driving nothing {len(removed_cells)}\n")
