@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/stage_checks.tcl
 source flow/clock_trim.tcl
+source eco/corner_parasitics.tcl
 set ::clock_tree_built 1
 
 # release database in, own folder out
@@ -13,8 +14,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-read_spef -corner slow [setting SPEF_SLOW $release_dir/8_eco.spef]
-read_spef -corner fast [setting SPEF_FAST $release_dir/8_eco.spef]
+read_corner_parasitics $release_dir/8_eco.odb $eco_dir/release_corners
 puts "eco: release timing"
 report_worst_slack -max
 report_worst_slack -min

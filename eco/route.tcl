@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/stage_checks.tcl
 source flow/clock_trim.tcl
+source eco/corner_parasitics.tcl
 set ::clock_tree_built 1
 
 # a session of its own on the edited database, so that timing sees the edits as a fresh read
@@ -28,8 +29,9 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "eco: [dict size $release] cells in the release"
 
-# global routes for the nets whose wires the edits removed, and timing on them; global-route estimates
-# read pessimistic here, which leaves the repair below some margin for the extracted wires
+# global routes for the nets whose wires the edits removed, and timing on them
+# global-route estimates read the deep new paths faster than the slow corner's extraction does, so the
+# first round's setup is judged again on extracted wires
 set route_threads 8
 set route_seed 7
 set diode sg13g2_antennanp
@@ -155,10 +157,54 @@ foreach inst [$block getInsts] {
 # first round: setup of the new paths on global routes, where the release's routed nets read no better
 # than the new ones; hold and design rules wait for extracted wires, since global-route estimates of the
 # release's routed nets would call for buffers on paths that meet hold
+# global-route estimates read the new paths about 1.0 ns faster at the slow corner than the maximum-RC
+# extraction of their final wires (eco-7, eco-8), because the new nets are routed last, around the
+# release's wires; so the first round aims that much further at every register that a new cell feeds,
+# through extra setup uncertainty on its clock pin over the constraints' 0.25 ns
+set estimate_gap [setting ECO_ESTIMATE_GAP 1.0]
+set fed {}
+set front {}
+foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]] || [string match *u_fetch.left_q* [$inst getName]]} {
+        lappend front $inst
+    }
+}
+set seen {}
+while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK RESET SCAN}} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {![$load isInputSignal] || [dict exists $seen $cell]} {
+                    continue
+                }
+                dict set seen $cell 1
+                if {[[$cell getMaster] isSequential]} {
+                    if {[$cell findITerm CLK] ne "NULL"} {
+                        lappend fed [$cell getName]/CLK
+                    }
+                } elseif {![[$cell getMaster] isBlock] && [string match eco_* [$cell getName]]} {
+                    lappend next $cell
+                }
+            }
+        }
+    }
+    set front $next
+}
+puts "eco: [llength $fed] registers fed by new cells, aimed $estimate_gap ns further in the first round"
+
+set_opt_config -area_per_period 30
 record_layout
 hold_release 1
 global_route -start_incremental
+set_clock_uncertainty -setup [expr {0.25 + $estimate_gap}] [get_pins $fed]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves -skip_placing_again
+unset_clock_uncertainty -setup [get_pins $fed]
 count_moved "setup repair"
 hold_release 0
 place_changed_cells
@@ -168,18 +214,21 @@ global_route -end_incremental
 set_thread_count $route_threads
 detailed_route -output_drc $reports/drc.rpt -or_seed $route_seed -droute_end_iter 64 -verbose 1
 set_thread_count $thread_count
-read_parasitics $eco_dir/eco_route.spef
+save_stage eco_route
+read_corner_parasitics $eco_dir/eco_route.odb $eco_dir/eco_route_corners
 puts "eco: routed timing after the first round"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# second round: design rules, setup and hold on extracted wires
+# second round: design rules, setup and hold on each corner's extracted wires
 record_layout
 hold_release 1
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+# on extracted wires, setup repair changes a few cells at a time and takes back each step that would size a
+# held release cell, so a late path that starts at a release register gains little here
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves -skip_placing_again
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [get_pins $sram_pins]
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -skip_cell_moves -skip_placing_again
@@ -239,7 +288,9 @@ if {[count_moved "fill"] > 0} {
 save_stage eco
 write_def $eco_dir/eco.def
 write_verilog -remove_cells $fill_cells $eco_dir/eco.v
+# the flow's extraction stays the stage's SPEF, on which the own checks judge the clock tree
 read_parasitics $eco_dir/eco.spef
+read_corner_parasitics $eco_dir/eco.odb $eco_dir/eco_corners
 puts "eco: routed timing"
 report_worst_slack -max
 report_worst_slack -min
