@@ -214,3 +214,28 @@ After the ECO's first run the lanes' bound was changed from an address compariso
      - moderate
      - Every cell that repair adds is renamed with the ``eco_`` prefix, which the exceptions cover, and the goals state their margin for repair.
      - ECO run record, sign-off frozen and goals
+
+Release 1.1 ECO findings
+========================
+
+Findings of release 1.1's sign-off runs on the ECO stage itself, with the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The ECO's cone comparison judged each register input on 2,048 random patterns and kept the release's synthesis of every input that agreed on them. Sign-off's equivalence check then left 64 of those inputs undecided at its conflict limit (``done_q``, ``err_q``, ``halted_q``, ``phase_q[1:0]``, ``rest_q[5:1]`` and ``tail_q[6:1]`` of every lane, so-7 and so-8), because the two syntheses map the decoder's loop differently and no proof pairs them.
+     - serious
+     - Every register input is now classified by SAT sweeping of both syntheses and the layout, with a limit of 10,000 conflicts a node, a fifth of sign-off's, and a copied cone stops at nets that the sweep proves equal to a layout net. The sweep leaves the same decoder inputs undecided (65, with lane 2's ``tail_q[0]``). Rebuilt from the patched synthesis they missed setup at the slow corner by 2.25 and 3.91 ns (eco-8, eco-9), so they keep the release's logic and the sign-off item stays open with a 'tool:' reason.
+     - ECO cone report, ECO runs eco-8 to eco-12
+   * - G2
+     - The ECO stage timed and repaired both corners on one nominal extraction, while sign-off and the delivered views time the slow corner at maximum RC and the fast one at minimum RC. Release 1.1 then missed setup at slow on its delivered SPEF by 0.172 ns (eco-7).
+     - serious
+     - Each corner is timed and repaired on its own extraction, made as the hand-off makes it.
+     - ECO run record, hand-off timing check

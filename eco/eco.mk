@@ -55,13 +55,21 @@ SCAN_SWAP := sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
 ECO_ADDED := 'eco_*' '*u_fetch.left_q*' '*u_decode.extra_q*'
 ECO_FROZEN := signoff/pjd_eco.frozen.toml
 
+# a root or inner net counts as equal only where SAT sweeping proves it within 10,000 conflicts a node,
+# a fifth of the limit that sign-off's equivalence check spends, so that sign-off settles every pair left
+ECO_CONFLICTS := 10000
+# the 65 decoder inputs that no proof settles keep the release's logic: rebuilt from the patched
+# synthesis (ECO_UNDECIDED=rebuild, runs eco-8 and eco-9) they missed setup at slow by 2.2 to 3.9 ns
+ECO_UNDECIDED ?= keep
+eco_cones = $(PYTHON) eco/cones.py --release $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	--macro $(MACROS) --scan-swap $(SCAN_SWAP) --expect $(ECO_CHANGES) --conflicts $(ECO_CONFLICTS) \
+	--undecided $(ECO_UNDECIDED)
+
 $(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/cones.txt $(ECO_PNR_DIR)/frozen.toml &: $(SYNTH_NETLIST) $(ECO_NETLIST) $(PNR_DIR)/8_eco.v \
-		eco/cones.py $(LIB_VIEWS)
+		eco/cones.py eco/prove.py $(LIB_VIEWS)
 	mkdir -p $(ECO_PNR_DIR)
-	$(PYTHON) eco/cones.py --release $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --layout $(PNR_DIR)/8_eco.v \
-	    --liberty $(ECO_LIBERTY) --macro $(MACROS) --scan-swap $(SCAN_SWAP) --expect $(ECO_CHANGES) \
-	    --added $(ECO_ADDED) --tcl $(ECO_PNR_DIR)/edits.tcl --report $(ECO_PNR_DIR)/cones.txt \
-	    --frozen $(ECO_PNR_DIR)/frozen.toml
+	$(eco_cones) --layout $(PNR_DIR)/8_eco.v --added $(ECO_ADDED) --tcl $(ECO_PNR_DIR)/edits.tcl \
+	    --report $(ECO_PNR_DIR)/cones.txt --frozen $(ECO_PNR_DIR)/frozen.toml --work $(ECO_PNR_DIR)/sweep
 
 # the frozen table's exceptions are generated with the edits and committed; a stale copy stops the stage
 $(ECO_PNR_DIR)/frozen.ok: $(ECO_PNR_DIR)/edits.tcl $(ECO_FROZEN)
@@ -69,20 +77,23 @@ $(ECO_PNR_DIR)/frozen.ok: $(ECO_PNR_DIR)/edits.tcl $(ECO_FROZEN)
 	    { echo "error: $(ECO_FROZEN) differs from $(ECO_PNR_DIR)/frozen.toml, which the edits come with"; exit 1; }
 	touch $@
 
-# the stage itself, on a copy of the routed database
+# the stage itself, on a copy of the routed database, timed at each corner on the hand-off's extraction
+ECO_CORNER_SCRIPTS := eco/corner_parasitics.tcl flow/handoff_spef.tcl flow/flow_back.mk
 .PHONY: eco-layout
 eco-layout: $(ECO_PNR_DIR)/reports/eco/gate.txt
 
 $(ECO_PNR_DIR)/eco_edit.odb $(ECO_PNR_DIR)/eco_edit.def &: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef \
-		$(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/frozen.ok eco/edit.tcl $(BACK_SCRIPTS)
+		$(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/frozen.ok eco/edit.tcl $(ECO_CORNER_SCRIPTS) $(BACK_SCRIPTS)
 	$(pnr_env) RELEASE_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) $(router_run) -log $(ECO_PNR_DIR)/eco_edit.log eco/edit.tcl
 
 $(ECO_PNR_DIR)/eco.odb $(ECO_PNR_DIR)/eco.def $(ECO_PNR_DIR)/eco.v $(ECO_PNR_DIR)/eco.spef &: \
-		$(ECO_PNR_DIR)/eco_edit.odb eco/route.tcl $(BACK_SCRIPTS)
+		$(ECO_PNR_DIR)/eco_edit.odb eco/route.tcl $(ECO_CORNER_SCRIPTS) $(BACK_SCRIPTS)
 	$(pnr_env) RELEASE_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) $(router_run) -log $(ECO_PNR_DIR)/eco.log eco/route.tcl
 
+# the stage's own timing reads the kit's cell views on the hand-off's extraction, and sign-off its own, so
+# the gate's rows take a name of their own, which sign-off leaves to the project
 $(ECO_PNR_DIR)/reports/eco/gate.txt: $(ECO_PNR_DIR)/eco.odb scripts/flow_gate.py $(PENDING)
-	$(flow_gate) --pending $(PENDING_FILE) --require $(ROUTED_CHECKS) $(@D) | tee $@
+	$(PYTHON) scripts/flow_gate.py --name eco --pending $(PENDING_FILE) --require $(ROUTED_CHECKS) $(@D) | tee $@
 
 $(ECO_PNR_DIR)/pjd.gds: $(ECO_PNR_DIR)/eco.def $(ECO_PNR_DIR)/reports/eco/gate.txt scripts/gds_merge.py
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --lef $(LAYOUT_LEFS) --gds $(KIT_GDS) \
@@ -120,11 +131,10 @@ ECO_PLACED := $(ECO_CHECKS_DIR)/eco_placed.v
 eco_equiv = $(PYTHON) tools/equiv.py --design $(ECO_DESIGN) --config signoff/pjd_eco.toml --budget $(EQUIV_BUDGET) \
 	--threads $(EQUIV_THREADS) --lib-dir $(LIB_DIR)
 
-$(ECO_PLACED): $(SYNTH_NETLIST) $(ECO_NETLIST) $(EQUIV_PLACED) eco/cones.py $(LIB_VIEWS)
+$(ECO_PLACED): $(SYNTH_NETLIST) $(ECO_NETLIST) $(EQUIV_PLACED) eco/cones.py eco/prove.py $(LIB_VIEWS)
 	mkdir -p $(@D)
-	$(PYTHON) eco/cones.py --release $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --layout $(EQUIV_PLACED) \
-	    --liberty $(ECO_LIBERTY) --macro $(MACROS) --scan-swap $(SCAN_SWAP) --expect $(ECO_CHANGES) \
-	    --tcl $(@D)/placed_edits.tcl --report $(@D)/placed_cones.txt --netlist-out $@
+	$(eco_cones) --layout $(EQUIV_PLACED) --tcl $(@D)/placed_edits.tcl --report $(@D)/placed_cones.txt \
+	    --work $(@D)/sweep --netlist-out $@
 
 .PHONY: eco-equiv eco-equiv-fault
 eco-equiv: $(ECO_PLACED) $(ECO_PNR_DIR)/eco.v $(LIB_VIEWS)

@@ -84,17 +84,18 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # the exceptions are generated with the ECO's edits
 reason = "eco_* are the gates of the rebuilt cones, the leaf drivers of the new registers and the cells that repair added; *u_fetch.left_q* are the lanes' new counts of the beats left; the one *u_decode.extra_q* change is lane 0's bit 0, which the patched netlist keeps and the layout now has; the named cells are the release's cones of the rebuilt registers and lane 2's extra_q bit 0, which the patched netlist drops, all left driving nothing and removed"
 
-# the ECO's own targets, from its edits before the run (the ECO's run record): 3,358 copied gates, 81 new
-# registers and 33 leaf drivers make 3,472 cells, with as many again allowed for repair; 936 release cells
-# are left driving nothing; release cells are held, so none is resized or moved; the edits create 3,472
-# nets and touch at most 2,963 of the layout's, with as many again allowed for repair
+# the ECO's own targets, from its edits before the run (the ECO's run record): 1,118 copied gates, 81 new
+# registers and 33 leaf drivers make 1,232 cells, with three times as many again allowed for repair, since
+# the first round aims 1.0 ns further on the new paths (eco-10 added 2,645 repair cells); 192 release cells
+# are left driving nothing; release cells are held, so none is resized or moved; the edits create 1,232
+# nets and touch 569 of the layout's, with three times as many again allowed for repair
 [[goal]]
 figure = "cells_added"
-max = 6944
+max = 4928
 
 [[goal]]
 figure = "cells_removed"
-max = 936
+max = 192
 
 [[goal]]
 figure = "cells_resized"
@@ -106,4 +107,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12870
+max = 7204
