@@ -4,7 +4,7 @@ Integration notes
 
 Cuesta-PJD is delivered as one flat hard block with its GDS, abstract LEF and routed netlist, Liberty models and SPEF for the slow and fast corners, the constraints of each mode at each corner, and the result of the cell-list check. This document gives what the chip must provide around it.
 
-Release 1.1 keeps every read of the read master inside the file (the interface's Reads section). It was made as a functional ECO on the routed database of release 1.0 (ECO run eco-7, runs/eco.rst), so outline, pins, pin order, supply, macros and every release cell keep their places, and its hand-off views are written by the same targets with ``HANDOFF_LAYOUT=build/eco/pnr/eco``. Where a figure below differs between the releases, both are given. Release 1.0 is layout rt-10, which sign-off run so-6 passed. Its routed DEF and netlist are those of rt-9 (commit 65c4f44), which was rebuilt from the same inputs as rt-8, the layout of sign-off run so-5 (commit 5e1d5b1), and gives the same stage figures. Each figure names the run that made it.
+Release 1.1 keeps every read of the read master inside the file (the interface's Reads section). It was made as a functional ECO on the routed database of release 1.0 (ECO run eco-10, runs/eco.rst), so outline, pins, pin order, supply, macros and every release cell keep their places, and its hand-off views are written by the same targets with ``HANDOFF_LAYOUT=build/eco/pnr/eco``. Where a figure below differs between the releases, both are given. Release 1.0 is layout rt-10, which sign-off run so-6 passed. Its routed DEF and netlist are those of rt-9 (commit 65c4f44), which was rebuilt from the same inputs as rt-8, the layout of sign-off run so-5 (commit 5e1d5b1), and gives the same stage figures. Each figure names the run that made it.
 
 Views
 =====
@@ -111,18 +111,18 @@ Insertion delay
 Insertion delay is the mean arrival at the register clock pins with extracted wires and the 5% derates of the constraints, counted from an ideal edge at the input of the ``sg13g2_buf_4`` that the constraints put ahead of each clock pin. The clock report (``scripts/clock_report.tcl``, one timer session a corner) measured it on rt-9 with the flow's extraction at nominal RC (``make check-clocks``), where the slow corner matches the figures recorded for rt-8 after so-5, and on rt-10 with the delivered parasitics (``make check-handoff``).
 
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
-figure (ns)            slow, rt-9      fast, rt-9      slow, rt-10     fast, rt-10     slow, eco-7     fast, eco-7
+figure (ns)            slow, rt-9      fast, rt-9      slow, rt-10     fast, rt-10     slow, eco-10    fast, eco-10
                        nominal RC      nominal RC      maximum RC      minimum RC      maximum RC      minimum RC
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
-core_clk insertion     2.363           1.096           2.433           1.060           2.434           1.061
-core_clk range         2.274 to 2.566  1.050 to 1.185  2.344 to 2.655  1.017 to 1.141  2.346 to 2.654  1.018 to 1.141
-ctl_clk insertion      2.288           0.997           2.321           0.980           2.326           0.982
-ctl_clk range          2.281 to 2.299  0.985 to 1.003  2.314 to 2.332  0.969 to 0.987  2.319 to 2.337  0.970 to 0.989
-ctl_clk less core_clk  -0.074          -0.099          -0.111          -0.080          -0.108          -0.079
-SRAM clock advance     0.918 to 0.980  0.451 to 0.488  0.943 to 1.012  0.436 to 0.469  0.944 to 1.013  0.437 to 0.470
+core_clk insertion     2.363           1.096           2.433           1.060           2.436           1.062
+core_clk range         2.274 to 2.566  1.050 to 1.185  2.344 to 2.655  1.017 to 1.141  2.347 to 2.655  1.019 to 1.141
+ctl_clk insertion      2.288           0.997           2.321           0.980           2.324           0.981
+ctl_clk range          2.281 to 2.299  0.985 to 1.003  2.314 to 2.332  0.969 to 0.987  2.316 to 2.335  0.970 to 0.989
+ctl_clk less core_clk  -0.074          -0.099          -0.111          -0.080          -0.112          -0.081
+SRAM clock advance     0.918 to 0.980  0.451 to 0.488  0.943 to 1.012  0.436 to 0.469  0.946 to 1.015  0.438 to 0.471
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 
-The rt-10 columns are those of release 1.0's delivered views and the eco-7 columns those of release 1.1's. core_clk reaches 26,798 registers in release 1.0 and 26,878 in release 1.1, and ctl_clk 251 in both. The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
+The rt-10 columns are those of release 1.0's delivered views and the eco-10 columns those of release 1.1's. core_clk reaches 26,798 registers in release 1.0 and 26,878 in release 1.1, and ctl_clk 251 in both. The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
 
 The Liberty models give the clock-tree range from the pin itself, without the driver and without derates, so their figures are lower, most of all on ctl_clk, whose pin carries 0.096 pF in the slow model of rt-10. That model gives ctl_clk 2.105 to 2.151 ns, against 2.314 to 2.332 ns in the rt-10 column. The comparison is in the hand-off record.
 
@@ -155,7 +155,7 @@ The limiting lines of the fast corner, from ``make clock-phase`` on rt-9:
   ctl_clk moved by +0.204 ns: worst crossing slack +0.000 ns
   ctl_clk moved by -0.171 ns: worst crossing slack +0.000 ns
 
-The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes, for release 1.0. On release 1.1 (ECO run eco-7, flow extraction) the same computation gives 0.170 ns early and 0.203 ns late at the fast corner, and 0.647 ns early and 0.471 ns late at the slow corner, in both modes, so release 1.1 wants ctl_clk between 0.170 ns before and 0.203 ns after core_clk. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
+The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes, for release 1.0. On release 1.1 (ECO run eco-10, flow extraction) the same computation gives 0.169 ns early and 0.205 ns late at the fast corner, and 0.644 ns early and 0.476 ns late at the slow corner, in both modes, so release 1.1 wants ctl_clk between 0.169 ns before and 0.205 ns after core_clk. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
 
 Timing correlation
 ==================

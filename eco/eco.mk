@@ -168,7 +168,7 @@ signoff:
 	exit $$status
 
 # the README's picture, drawn from the ECO's routed DEF
-ECO_RUN ?= eco-7
+ECO_RUN ?= eco-10
 .PHONY: eco-picture
 eco-picture: $(ECO_PNR_DIR)/eco.def $(SC_LEF) scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $< --lef $(SC_LEF) $(MACRO_LEFS) --run $(ECO_RUN) \

@@ -84,6 +84,79 @@ eco-7 is the ECO database of release 1.1. Its stage logs say::
 
 Repair on global routes resized 1,322 new cells, rebuilt 331 cones of new logic and removed 176 of the copied buffers; the round on extracted wires added 16 buffers for design rules and 19 hold buffers. The scan chains hold 3,388 to 3,392 flops (3,375 to 3,382 in release 1.0): the 81 new registers went into all eight chains, each in front of a core_clk flop, and chain 5 was closed around the removed register.
 
+Proof-based classification and corner timing
+=============================================
+
+eco-7 judged each register input on 2,048 random patterns and kept the release's logic wherever the patterns agreed. Sign-off's equiv then left 64 of those inputs undecided (so-7, so-8), and on its delivered maximum-RC SPEF eco-7 missed setup by 0.172 ns, because the stage had repaired both corners on one nominal extraction. Both causes lay in the ECO stage.
+
+Classification
+--------------
+
+``eco/cones.py`` now reads the release and patched syntheses and the layout's netlist into one and-inverter graph over shared registers, ports and macro outputs, and sweeps it with ABC's ``&fraig`` at 10,000 conflicts a node, a fifth of sign-off's limit. A copied cone stops at every patched net that the sweep proves equal to a layout net. The figures of the final edits (``build/eco/pnr/cones.txt``), 7.5 minutes in all:
+
+=========================================================  ===========
+figure                                                     count
+=========================================================  ===========
+register, macro and output inputs, patched netlist         84,713
+in both netlists                                           84,470
+equal by hashing alone                                     32,946
+proved equal by the sweep and the solver                   24,387
+different on the patterns (17) or on a solver pattern (7)  24
+undecided at 10,000 conflicts                              65
+graph before and after sweeping (and-nodes)                651,638 and 303,057
+patched nets with a layout net proved equal                140,611 of 190,521
+=========================================================  ===========
+
+The undecided inputs are the 64 that sign-off left undecided and lane 2's ``tail_q[0]``. Every changed input is one that the patch names or one that reads the unobservable ``extra_q`` bit, as in eco-7. The two forms of the edits:
+
+=====================================  =============  ==================  ==================
+figure                                 eco-7          undecided rebuilt   undecided kept
+                                                      (eco-8, eco-9)      (eco-10 to eco-12)
+=====================================  =============  ==================  ==================
+gates copied from the patched netlist  3,358          2,703               1,118
+new registers and leaf drivers         81 and 33      81 and 33           81 and 33
+register inputs rewired                n/a            185                 120
+release cells left driving nothing     936            547                 192
+layout nets that gain or lose a pin    2,963          1,746               569
+=====================================  =============  ==================  ==================
+
+Runs
+----
+
+Every run started from release 1.0's ``8_eco.odb`` (rt-10's DEF). Setup is at the slow corner on the maximum-RC extraction, hold at the fast corner on the minimum-RC one, both with the kit's cell views as the hand-off delivers them. eco-7c is eco-7's edits with the stage's new corner timing and no further aim.
+
+======  ==============================================  ========  ========  ========  ======  =======
+run     change                                          GR (ns)   round 1   final     hold    repair
+                                                                  (ns)      (ns)      (ns)    cells
+======  ==============================================  ========  ========  ========  ======  =======
+eco-7c  each corner on its own extraction               -4.86     -0.42     -0.43     +0.06   1,516
+eco-8   undecided rebuilt; new cells relaxed to the     -4.55     -2.22     -2.25     +0.06   2,119
+        mean of their neighbours before legalizing
+eco-9   no relaxation; first round aims 1.0 ns further  -5.76     -3.86     -3.91     +0.06   4,722
+        at registers that new cells feed
+eco-10  undecided kept                                  -5.76     -0.11     -0.072    +0.06   2,645
+eco-11  a buffer between each release gate and the      -5.77     -0.42     -0.34     +0.06   1,801
+        new cones that read it (176 buffers)
+eco-12  0.2 ns further also at the 4,037 release        -5.76     -0.34     -0.36     +0.06   2,941
+        registers behind nets that new cells load
+eco-13  eco-10, then new cells of the late paths sized  -5.76     -0.11     -0.14     +0.06   2,645
+        up one at a time on the final wires, placed
+        and routed again
+======  ==============================================  ========  ========  ========  ======  =======
+
+GR is the worst slack on global routes before repair, round 1 after the first round's detailed routing, final at the end of the stage. With the undecided inputs rebuilt, the decoder loop does not close. eco-8's worst path runs from ``band_q[36]`` through three release gates and 49 copied or repaired cells to lane 1's ``done_q``, 9.0 ns of logic::
+
+  u_lane_gen[1].u_lane.band_q[36]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)      0.616    3.354
+  _196583_/Y (sg13g2_nor2_1)                                            0.577    4.547
+  eco_cell_438/Y (sg13g2_nand2_2)                                       0.450    4.997
+    ... 45 more copied and rebuilt cells ...
+  u_lane_gen[1].u_lane.done_q$_DFF_PN1_/D (sg13g2_sdfrbpq_2)                    12.333
+                                    -2.216   slack (VIOLATED)
+
+That is the patched synthesis's mapping of the bit-pointer loop, copied between locked release cells in the lane rows. Repair may not size or move the release gates at its ends, and it judged the target out of reach (RSZ-9960) after 1,610 resizings, 1,588 buffers and 338 rebuilt cones. The relaxed placement of eco-8 piled new cells onto common points, and legalizing spread them up to 210 um. eco-9 left it out and aimed further, and missed by more. The undecided inputs therefore keep the release's logic (``ECO_UNDECIDED ?= keep`` in eco/eco.mk), and sign-off's equiv item stays open (signoff/pending).
+
+With them kept, global routes read the new paths about 1.0 ns faster than the maximum-RC extraction of their final wires (eco-7c: +0.60 against -0.42 on lane 0's ``left_q[17]``), because the new nets are routed last, around the release's wires. Repair on extracted wires takes back every step there (eco-7c, and a trial on eco-10's database with ``-effort high`` and ``-area_per_period 30``), so the first round now aims 1.0 ns further at every register that a new cell feeds. eco-10 then ends at -0.072 ns on three lane 0 endpoints, ``addr_q[30]``, ``addr_q[31]`` and ``len_q[2]``. Their paths start at ``len_q[0]`` and run through release gates that the new cones also load, with two repair buffers in line. Buffering the new cones off those gates (eco-11), aiming the release paths behind them further (eco-12), or a first-round aim of 1.3 or 1.6 ns (-0.31 and -0.25 ns) all ended worse, because the cells that the first round adds are routed last and lengthen the new paths again. eco-13 sized three new cells of the late paths up on eco-10's final wires, which gave -0.05 ns on those wires, and -0.14 ns once the three were legalized and their nets routed again. It was dropped. eco-10 is release 1.1's database, and its miss stands in signoff/pending under the stage's gate name ``eco``. Its hand-off views carry the same miss, -0.0722 ns at slow on five endpoints, and meet hold at fast by +0.0561 ns (runs/handoff.rst).
+
 Testbench on release 1.0's RTL
 ==============================
 
@@ -110,7 +183,7 @@ test=core_reset             9042    10001878    3      10001880
 test=ctl_reset              9042    10001878    3      10001880
 ==========================  ======  ==========  =====  ============
 
-On the patched RTL every run passes, and the workload gives 64.00 cycles a block at read latency 40. The bench's twelve runs took 24.2 s at one job (22.3 s for release 1.0's bench on release 1.0), from the runs' own logs. ``make bench-verilator`` and ``make bench-lint`` cannot build the patched bench, whose includes need the patched folder on the include path, so Verilator builds it only through sign-off.
+On the patched RTL every run passes, and the workload gives 64.00 cycles a block at read latency 40. The bench's twelve runs took 24.2 s at one job (22.3 s for release 1.0's bench on release 1.0), from the runs' own logs. ``make eco-bench-verilator`` and ``make eco-bench-lint`` build and lint the patched bench with the patched folder on the include path (workload: PASS, 64.00 cycles a block).
 
 
 Result

@@ -243,6 +243,23 @@ fast    +2.626        +0.056       0
 
 The slow corner misses setup on the delivered maximum-RC SPEF, whose capacitance is 3.3% above sign-off's extraction of the same layout and whose coupling is about twice sign-off's. Release 1.0 met it there by 0.037 ns. Sign-off's own extraction passes the slow corner (so-7 on eco-6: +0.071 ns), but only with the older cell Liberty that sign-off reads (see Timing correlation). The clock report's ctl_clk-to-core_clk target is missed at maximum RC by 0.008 ns (-0.108 against -0.10), as for release 1.0, and is noted only, because check-clocks judges it on the flow's extraction.
 
+Release 1.1 hand-off (ECO run eco-10)
+=====================================
+
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fault`` with ``HANDOFF_LAYOUT`` set to eco-10's database and ``HANDOFF_DIR`` to a folder beside it. The views read back as the block: 221,417 instances in the netlist and the routed block without fill, the abstract true of the DEF, both SPEF files consistent (221,792 nets, 2,219.5 pF at maximum RC, 1,743.9 pF at minimum RC), and the timing models within the check's bounds. Each of the six bad inputs failed as it must. Block timing on the delivered views, the same with the mode's own constraints:
+
+=====  ======  ==========  =========  =================
+mode   corner  setup (ns)  hold (ns)  setup endpoints
+                                      missed
+=====  ======  ==========  =========  =================
+func   slow    -0.0722     +0.2088    5
+func   fast    +2.6209     +0.0561    0
+shift  slow    +23.5597    +0.2088    0
+shift  fast    +26.1770    +0.0561    0
+=====  ======  ==========  =========  =================
+
+Hold is met at both corners in both modes. Setup at slow misses by 0.072 ns, as the ECO stage measured it on the same extraction (runs/eco.rst), on lane 0's ``addr_q[30]``, ``addr_q[31]`` and ``len_q[2]`` and two lane 2 endpoints at -0.000 ns. The item is open in signoff/pending.
+
 Timing correlation (corr-1)
 ===========================
 

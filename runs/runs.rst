@@ -147,3 +147,43 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - 0
      - -
      - eco.rst
+   * - eco-7c
+     - working copy, eco-7's edits
+     - eco-7's edits with each corner on the hand-off's extraction, kit cell views
+     - -0.43
+     - -2.83
+     - +0.06
+     - 0
+     - -
+     - -
+     - eco.rst
+   * - eco-8, eco-9
+     - working copy, undecided inputs rebuilt
+     - 2,817 cells added by the edits, 547 removed; eco-8 relaxed placement, eco-9 first-round aim of 1.0 ns
+     - -2.25, -3.91
+     - -99.1, -96.3
+     - +0.06
+     - 0
+     - -
+     - -
+     - eco.rst
+   * - eco-10
+     - 7c0c5f5 (cbfd8d0)
+     - release 1.1 ECO database: undecided inputs kept, 1,232 cells from the edits, 2,645 repair cells, 192 removed, none moved; rebuilt byte for byte by so-11
+     - -0.072
+     - -0.15
+     - +0.06
+     - 0
+     - 0
+     - -
+     - eco.rst
+   * - eco-11 to eco-13
+     - working copy, variants of eco-10
+     - buffers off shared release gates; aim at loaded release paths; last sizing on final wires
+     - -0.34, -0.36, -0.14
+     - -4.12, -1.09, -0.28
+     - +0.06
+     - 0
+     - -
+     - -
+     - eco.rst
