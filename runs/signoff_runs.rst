@@ -241,3 +241,19 @@ frozen figures           -                      4,515 added, 936 removed, 0 move
 =======================  =====================  =====================
 
 runs/signoff.csv now holds so-9's figures under pjd_eco. The run with --release cannot pass while equiv is open, so none was made. The own checks of the same make signoff then ran on the ECO database: the floorplan and scan targets, the cell list, clocks, hold buffers, the four-state reset check and the scan shift passed. Its equivalence proof was still searching (1,020 s into its first step, against about 8 minutes for the same proof on the identical netlists in the working copy, which passed both steps) when this record was written, and its checks on bad inputs had not started, so they are not recorded for so-9.
+
+so-10: release 1.0 beside the ECO's files (commit 6cd0bac)
+==========================================================
+
+``make signoff-1.0 SIGNOFF_RELEASE=1`` from a fresh clone at commit 6cd0bac, with signoff/pending holding only the row keyed ``pjd_eco``, rebuilt release 1.0's layout from an empty build folder and ran ``signoff run signoff/pjd.toml -j 6 --release`` under version 1.6d, then the own checks and each own check on its bad input. It passed in 76 minutes:
+
+::
+
+  PASS  bench        16 of 16 items passed, 64 s
+  PASS  slack        36 of 36 items passed, 692 s
+  PASS  rtl          7 of 7 items passed, 3899 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS pjd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The routed DEF and netlist are byte for byte those of rt-10, and the figures equal so-6's (setup +0.401 ns at slow, hold +0.077 ns at fast, 146.0 mW). All own checks passed, and each failed on its bad input (twelve expected failures seen). The row keyed ``pjd_eco`` left release 1.0's verdict alone. The commit of release 1.1's own run (so-11) differs from 6cd0bac only in eco/, signoff/pjd_eco.toml, signoff/pjd_eco.frozen.toml, signoff/pending (rows keyed ``pjd_eco`` and ``eco``), tests/requirements.txt and documents. Of these, ``make signoff-1.0`` reads eco/eco.mk, whose rules it does not run, and signoff/pending, whose rows are keyed ``pjd_eco`` and ``eco`` and so apply neither to release 1.0's verdict nor to its flow gate. Release 1.0 was not run again at that commit, because the two runs take four hours together and may not share the machine's memory.
