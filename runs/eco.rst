@@ -157,6 +157,16 @@ That is the patched synthesis's mapping of the bit-pointer loop, copied between 
 
 With them kept, global routes read the new paths about 1.0 ns faster than the maximum-RC extraction of their final wires (eco-7c: +0.60 against -0.42 on lane 0's ``left_q[17]``), because the new nets are routed last, around the release's wires. Repair on extracted wires takes back every step there (eco-7c, and a trial on eco-10's database with ``-effort high`` and ``-area_per_period 30``), so the first round now aims 1.0 ns further at every register that a new cell feeds. eco-10 then ends at -0.072 ns on three lane 0 endpoints, ``addr_q[30]``, ``addr_q[31]`` and ``len_q[2]``. Their paths start at ``len_q[0]`` and run through release gates that the new cones also load, with two repair buffers in line. Buffering the new cones off those gates (eco-11), aiming the release paths behind them further (eco-12), or a first-round aim of 1.3 or 1.6 ns (-0.31 and -0.25 ns) all ended worse, because the cells that the first round adds are routed last and lengthen the new paths again. eco-13 sized three new cells of the late paths up on eco-10's final wires, which gave -0.05 ns on those wires, and -0.14 ns once the three were legalized and their nets routed again. It was dropped. eco-10 is release 1.1's database, and its miss stands in signoff/pending under the stage's gate name ``eco``. Its hand-off views carry the same miss, -0.0722 ns at slow on five endpoints, and meet hold at fast by +0.0561 ns (runs/handoff.rst).
 
+eco-14: two trials of a closing step on eco-10's routed database
+----------------------------------------------------------------
+
+Both trials ran on a copy of eco-10's routed database in the working copy (the database that the stage rebuilt byte for byte in this session), each corner timed on the hand-off's extraction, with the scripts in eco/trials/. Neither is part of the flow.
+
+- ``eco/trials/bypass.tcl``: on each path that ends under +0.05 ns, a load behind a new repair buffer or behind a pair of new inverters moves to the net ahead of them, and the touched nets are routed again. On eco-10's worst path the two buffers that it bypasses, ``eco_rebuffer65261`` and ``eco_rebuffer65311`` (buf_2 with 0.039 pF each), cost 0.267 and 0.313 ns. The trial moved 11 loads on 8 paths and routed 21 nets again. The slow corner then read -0.159 ns worst and -0.50 ns total (from -0.072 and -0.15), hold +0.06 ns. The worst path now starts at ``len_q[1]``: the release gate ``_193684_`` (nand2_1), which feeds both paths, drives the moved load as well, and its slower edge (0.263 ns) lengthens its other branch through ``_193685_`` (o21ai_1, 0.611 ns edge into a buf_8). That gate is a release cell and may not be sized.
+- ``eco/trials/held_repair.tcl``: setup repair on the extracted wires with the release's cells locked in place and limited to their own footprint, so that they could be unbuffered, pin-swapped or buffered but not sized. It found 16 endpoints under its 0.1 ns aim, took back every step as gaining less than it cost, and changed nothing.
+
+What would close the last 0.072 ns is a stronger gate where two late paths share the release's ``_193684_``. Sizing it is ruled out by the held release cells and the goal of no resized cell, and the repair's own copies of gates, allowed in the second trial, gained less than they cost. The miss stays open.
+
 Testbench on release 1.0's RTL
 ==============================
 
