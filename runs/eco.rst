@@ -163,7 +163,7 @@ eco-14: two trials of a closing step on eco-10's routed database
 Both trials ran on a copy of eco-10's routed database in the working copy (the database that the stage rebuilt byte for byte in this session), each corner timed on the hand-off's extraction, with the scripts in eco/trials/. Neither is part of the flow.
 
 - ``eco/trials/bypass.tcl``: on each path that ends under +0.05 ns, a load behind a new repair buffer or behind a pair of new inverters moves to the net ahead of them, and the touched nets are routed again. On eco-10's worst path the two buffers that it bypasses, ``eco_rebuffer65261`` and ``eco_rebuffer65311`` (buf_2 with 0.039 pF each), cost 0.267 and 0.313 ns. The trial moved 11 loads on 8 paths and routed 21 nets again. The slow corner then read -0.159 ns worst and -0.50 ns total (from -0.072 and -0.15), hold +0.06 ns. The worst path now starts at ``len_q[1]``: the release gate ``_193684_`` (nand2_1), which feeds both paths, drives the moved load as well, and its slower edge (0.263 ns) lengthens its other branch through ``_193685_`` (o21ai_1, 0.611 ns edge into a buf_8). That gate is a release cell and may not be sized.
-- ``eco/trials/held_repair.tcl``: setup repair on the extracted wires with the release's cells locked in place and limited to their own footprint, so that they could be unbuffered, pin-swapped or buffered but not sized. It found 16 endpoints under its 0.1 ns aim, took back every step as gaining less than it cost, and changed nothing.
+- ``eco/trials/held_repair.tcl``: setup repair on the extracted wires with the release's cells locked in place and limited to their own footprint, so that they could be unbuffered, pin-swapped or buffered but not sized. It found 16 endpoints under its 0.1 ns aim, took back every step as gaining less than it cost, and changed nothing, both at the stage's price of area (``CLOSE_AREA_PER_PERIOD=30``) and at the highest that the repair takes (100).
 
 What would close the last 0.072 ns is a stronger gate where two late paths share the release's ``_193684_``. Sizing it is ruled out by the held release cells and the goal of no resized cell, and the repair's own copies of gates, allowed in the second trial, gained less than they cost. The miss stays open.
 

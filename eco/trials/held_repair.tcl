@@ -1,6 +1,7 @@
 # Trial on a routed ECO database, not part of the flow (runs/eco.rst, eco-14 trials).
 # Setup repair on each corner's extraction with the release's cells free to be buffered, pin-swapped and
 # unbuffered but locked in place and limited to their own footprint, so that none changes size.
+# CLOSE_AREA_PER_PERIOD sets the repair's price of area (30 as in the stage, up to 100).
 # Run as eco/trials/bypass.tcl is; it reports the repair and the count of resized release cells and stops.
 source flow/settings.tcl
 source flow/stage_checks.tcl
@@ -150,6 +151,7 @@ remove_fillers
 record_layout
 lock_release 1
 global_route -start_incremental
+set_opt_config -area_per_period [setting CLOSE_AREA_PER_PERIOD 30]
 repair_timing -setup -setup_margin [setting CLOSE_MARGIN 0.1] -match_cell_footprint -skip_remap -skip_cell_moves -skip_placing_again -copy_registers off -verbose
 report_worst_slack -max
 report_worst_slack -min
