@@ -56,7 +56,7 @@ ECO_ADDED := 'eco_*' '*u_fetch.left_q*' '*u_decode.extra_q*'
 ECO_FROZEN := signoff/pjd_eco.frozen.toml
 
 # a root or inner net counts as equal only where SAT sweeping proves it within 10,000 conflicts a node,
-# a fifth of the limit that sign-off's equivalence check spends, so that sign-off settles every pair left
+# a fifth of the limit that sign-off's equivalence check spends; sign-off still left 34 inputs that this proves equal undecided (so-13)
 ECO_CONFLICTS := 10000
 # the 65 decoder inputs that no proof settles keep the release's logic: rebuilt from the patched
 # synthesis (ECO_UNDECIDED=rebuild, runs eco-8 and eco-9) they missed setup at slow by 2.2 to 3.9 ns

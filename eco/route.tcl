@@ -240,12 +240,14 @@ count_moved "placement"
 puts "eco: wires of [destroy_changed_wires] changed nets removed"
 global_route -end_incremental
 
-# new cells carry the ECO's prefix, so that the frozen check can tell them from the release's
+# new cells carry the ECO's prefix, so that the frozen check can tell them from the release's; the new
+# registers keep the names of the patched netlist (ECO_ADDED in eco/eco.mk), which the equivalence checks
+# pair them by
 set renamed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $release $name] && ![string match eco_* $name] && ![string match *u_fetch.left_q* $name]
-            && ![[$inst getMaster] isBlock]} {
+            && ![string match *u_decode.extra_q* $name] && ![[$inst getMaster] isBlock]} {
         $inst rename eco_$name
         incr renamed
     }
