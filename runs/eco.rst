@@ -199,19 +199,19 @@ On the patched RTL every run passes, and the workload gives 64.00 cycles a block
 Result
 ======
 
-Release 1.1's database is eco-7. The clean ``make signoff`` of commit e7b1e72 rebuilt it byte for byte, and so did CI from a fresh clone at commit cc2f079, which passed in 16 min 28 s. Sign-off run so-9 gave SIGNOFF OPEN with 29 checks passed and equiv open (runs/signoff_runs.rst):
+Release 1.1's database is eco-10. The clean ``make signoff`` of commit 868f4a0 rebuilt it byte for byte (DEF sha256 11f9e1b9...). Sign-off run so-13 gave SIGNOFF OPEN with 29 checks passed and equiv open (runs/signoff_runs.rst):
 
-=====================================  =================  =================
+=====================================  =================  ==================
 figure                                 release 1.0        release 1.1
-=====================================  =================  =================
-setup, func, slow (sign-off)           +0.401 ns (so-6)   +0.185 ns (so-9)
-hold, func, fast (sign-off)            +0.077 ns (so-6)   +0.077 ns (so-9)
-setup, slow (flow's extraction)        +0.26 ns (rt-10)   +0.10 ns (eco-7)
-hold, fast (flow's extraction)         +0.06 ns (rt-10)   +0.06 ns (eco-7)
-cells added, removed, moved, resized   -                  4,515, 936, 0, 0
-nets rerouted                          -                  7,971
-=====================================  =================  =================
+=====================================  =================  ==================
+setup, func, slow (sign-off)           +0.401 ns (so-6)   +0.317 ns (so-13)
+hold, func, fast (sign-off)            +0.077 ns (so-6)   +0.076 ns (so-13)
+setup, slow (delivered views)          +0.037 ns (rt-10)  -0.072 ns (eco-10)
+hold, fast (delivered views)           +0.056 ns (rt-10)  +0.056 ns (eco-10)
+cells added, removed, moved, resized   -                  3,370, 192, 0, 0
+nets rerouted                          -                  5,239
+=====================================  =================  ==================
 
-Own checks on eco-6 and eco-7: the floorplan and scan targets (``--routed``), the cell list, clocks at both corners, hold buffers (1,589, 0.399% of the cell area), the four-state reset check of the stitched netlist (``--stitched``), the scan shift through all eight chains (27,129 flops, 64 of 64 bits each), and the ECO's two-step proof against the patched RTL (eco-7, both equivalent, in the working copy; in so-9's own make signoff the proof was still running when this record was written) passed; the floorplan, four-state and scan-shift checks each failed on their bad input as they must. Hand-off views of eco-7 were built and checked (runs/handoff.rst).
+Own checks of so-13 on eco-10 passed but the second step of the ECO's equivalence proof, which found lane 0's new ``extra_q[0]`` register without a partner, because the stage had given it the repair cells' prefix (runs/signoff_runs.rst, so-13). The stage keeps its name since commit b331deb; eco-15, the stage run again with that change in the working copy, equals eco-10 but for that name and has 2,644 repair cells, and its routed netlist passes the second step. Hand-off views of eco-10 were built and checked (runs/handoff.rst).
 
-What failed or stays open: sign-off's equiv leaves 64 unchanged decoder registers undecided between the layout and the resynthesized netlist (signoff/pending, a 'tool:' row), so release 1.1 is not signed off at the release bars. On the delivered maximum-RC SPEF the slow corner misses setup by 0.172 ns (runs/handoff.rst). ``make bench-verilator`` cannot build the patched bench.
+What stays open: sign-off's equiv leaves 99 unchanged decoder registers undecided between the layout and the resynthesized netlist (signoff/pending, a 'tool:' row), so release 1.1 is not signed off at the release bars; and on the delivered maximum-RC SPEF the slow corner misses setup by 0.072 ns on five endpoints (signoff/pending, the stage's gate row ``eco``). ``make eco-bench-verilator`` and ``make eco-bench-lint`` build and lint the patched bench.

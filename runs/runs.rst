@@ -169,13 +169,13 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - eco.rst
    * - eco-10
      - 7c0c5f5 (cbfd8d0)
-     - release 1.1 ECO database: undecided inputs kept, 1,232 cells from the edits, 2,645 repair cells, 192 removed, none moved; rebuilt byte for byte by so-11
+     - release 1.1 ECO database: undecided inputs kept, 1,232 cells from the edits, 2,645 repair cells, 192 removed, none moved; rebuilt byte for byte by so-11 and so-13 (868f4a0); sign-off +0.317 setup, +0.076 hold (so-13)
      - -0.072
      - -0.15
      - +0.06
      - 0
      - 0
-     - -
+     - 3,663,640 (so-13)
      - eco.rst
    * - eco-11 to eco-13
      - working copy, variants of eco-10
@@ -187,3 +187,23 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - -
      - -
      - eco.rst
+   * - eco-14
+     - working copy, trials on eco-10's routed database (eco/trials)
+     - loads moved past new repair buffers on the late paths; setup repair with release cells locked to their footprint
+     - -0.159, -0.072 (no step kept)
+     - -0.50, -0.15
+     - +0.06
+     - 0
+     - -
+     - -
+     - eco.rst
+   * - eco-15
+     - working copy, b331deb
+     - eco-10 with lane 0's new extra_q[0] register keeping its name; 2,644 repair cells, DEF otherwise equal to eco-10's
+     - -0.072
+     - -0.15
+     - +0.06
+     - 0
+     - 0
+     - -
+     - eco.rst, signoff_runs.rst

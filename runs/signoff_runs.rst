@@ -195,7 +195,7 @@ so-7: ECO run eco-6, configuration pjd_eco
 The two syntheses keep bit 0 of the decoder's ``extra_q`` in different lanes (the release's netlist in lane 2, the patched one in lane 0), a bit that no shift of the EOB run reads. The layout had kept the release's choice, so the registers downstream of ``eob_q`` in those lanes could not be paired. ECO run eco-7 follows the patched netlist's registers instead (runs/eco.rst). The rtl check, which rests undecided points on random cycles, passed on the same layout with 2,734 of 84,153 compare points on random cycles. The figures were recorded in runs/signoff.csv under pjd_eco.
 
 so-8: ECO run eco-7, equiv, frozen and goals only
-================================================
+=================================================
 
 ``signoff run signoff/pjd_eco.toml --only equiv,frozen,goals -j 4`` on eco-7, whose registers pair one to one with the patched netlist. frozen passed (6 of 6, 936 removals and 93 clock-tree changes excepted). equiv again left the same kind of points undecided, 16 registers in each of the four lanes, none of them a register that the ECO touched:
 
@@ -257,3 +257,75 @@ so-10: release 1.0 beside the ECO's files (commit 6cd0bac)
   SIGNOFF PASS pjd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The routed DEF and netlist are byte for byte those of rt-10, and the figures equal so-6's (setup +0.401 ns at slow, hold +0.077 ns at fast, 146.0 mW). All own checks passed, and each failed on its bad input (twelve expected failures seen). The row keyed ``pjd_eco`` left release 1.0's verdict alone. The commit of release 1.1's own run (so-11) differs from 6cd0bac only in eco/, signoff/pjd_eco.toml, signoff/pjd_eco.frozen.toml, signoff/pending (rows keyed ``pjd_eco`` and ``eco``), tests/requirements.txt and documents. Of these, ``make signoff-1.0`` reads eco/eco.mk, whose rules it does not run, and signoff/pending, whose rows are keyed ``pjd_eco`` and ``eco`` and so apply neither to release 1.0's verdict nor to its flow gate. Release 1.0 was not run again at that commit, because the two runs take four hours together and may not share the machine's memory.
+
+so-11 and so-12: release 1.1 at commit cbfd8d0, not ended
+=========================================================
+
+``make signoff SIGNOFF_JOBS=8`` from a fresh clone at commit cbfd8d0 rebuilt release 1.0's database (its DEF equal to rt-10's) and applied the ECO (its DEF equal to eco-10's). Sign-off (so-11) passed every check that it reached, from lock to power, and was then stopped by the kernel's out-of-memory killer: at eight jobs its own process held 19.7 GB of the machine's 47 GB. ``signoff run signoff/pjd_eco.toml -j 5 --record`` in the same build folder (so-12) was at the crossings check when the machine was shut down, which also ended the own checks of so-11 during their equivalence proof. Neither run gave a verdict, and their figures are not recorded.
+
+so-13: make signoff of release 1.1 from a fresh clone (commit 868f4a0)
+======================================================================
+
+``make signoff SIGNOFF_JOBS=5`` from a fresh clone at commit 868f4a0, whose ECO configuration is that of cbfd8d0. Its first start stopped at the cone classification, because the solver's Python package (tests/requirements.txt) was not installed on the machine after its restart. With the package installed, ``make signoff`` was started again in the same clone. It emptied the build folder, rebuilt release 1.0's database in 13 minutes (DEF sha256 77a63e04..., equal to rt-10's), applied the ECO in 17 minutes (DEF sha256 11f9e1b9..., equal to eco-10's), streamed the GDS and ran ``signoff run signoff/pjd_eco.toml -j 5 --record`` under version 1.6d, then the own checks on the ECO database and each own check on its bad input. Sign-off took 2 h 23 min, with at most 38 GB of the machine in use:
+
+::
+
+  PASS  bench        16 of 16 items passed, 167 s
+        note: the runs took 54 s in all; over 40 s makes gatesim and mutants slow
+  PASS  slack        36 of 36 items passed, 1536 s
+  PASS  frozen       6 of 6 items passed, 1958 s
+        note: placement: frozen.except allows 192 changes
+        note: clock_tree: frozen.except allows 93 changes
+  PASS  ir           2 of 2 items passed, 4080 s
+  PASS  drc          3 of 3 items passed, 4944 s
+  PASS  lvs          11 of 11 items passed, 6870 s
+  PASS  rtl          7 of 7 items passed, 8302 s
+        note: not a full proof: 2722 of 84150 compare points rest on 20000 random cycles
+  OPEN  equiv        5 of 6 items passed, 8591 s
+        error registers: 99 of 27152 registers' next states are undecided: u_lane_gen[0].u_lane.done_q, ...
+  PASS  goals        7 of 7 items passed, 0 s
+  figures: ... cell_area_um2=3.6636e+06 wire_length_um=1.2439e+07 power_mw=146.71 period_ns=8
+           setup_slack_ns=0.31672 hold_slack_ns=0.076308 ...
+  SIGNOFF OPEN pjd_eco (not signed off): 29 passed; open: equiv; not applicable: rebuilt, levels, faults, record
+
+=======================  =====================  =====================  ==========================
+figure                   so-6 (release 1.0)     so-9 (eco-7)           so-13 (eco-10)
+=======================  =====================  =====================  ==========================
+setup, func, slow        +0.401 ns              +0.185 ns              +0.317 ns
+hold, func, fast         +0.077 ns              +0.077 ns              +0.076 ns
+static drop, worst rail  0.089%                 0.089%                 0.088% (VSS)
+power, workload          146.0 mW               146.7 mW               146.7 mW
+cell area                3,629,257 um2          3,666,266 um2          3,663,640 um2
+wire length              12.05 m                12.49 m                12.44 m
+coverage                 95.5% / 95.0%          95.6% / 95.3%          95.6% / 95.3%
+mutants                  28 of 30, 17 of 20     28 of 30, 17 of 20     28 of 30, 17 of 20
+frozen figures           -                      4,515 added, 936       3,370 added, 192 removed,
+                                                removed, 7,971 nets    0 moved, 0 resized,
+                                                rerouted               5,239 nets rerouted
+goals (at most)          -                      -                      4,928, 192, 0, 0, 7,204
+=======================  =====================  =====================  ==========================
+
+Sign-off's worst setup path at slow is the ECO stage's: lane 0's ``len_q[0]`` to ``addr_q[30]``, +0.317 ns on sign-off's extraction with revision 0.1.3 of the cell views, where the stage and the delivered maximum-RC SPEF give -0.072 ns with the kit's revision 0.1.4 (integration notes, Timing correlation). Hold is set by ``s_axil_awaddr[5]`` at the fast corner, as in release 1.0.
+
+equiv leaves 99 registers undecided, where so-8 left 64 on eco-7: the same 64, ``rest_q[0]`` of every lane, ``tail_q[0]`` of lanes 0, 2 and 3, and 28 ``place_q`` bits of lane 2 (build/signoff/pjd_eco/equiv/points.txt). The ECO's own sweep proves all of them equal but 65 (the 64 and lane 2's ``tail_q[0]``) at 10,000 conflicts a node, so the 34 others are pairs that the sweep settles and sign-off's check, with five times the conflicts on a miter of the whole block, does not. signoff/pending's row gives the 99 since this run; so-13 itself ran with the row's earlier text, which named 64, and the item was open either way. rtl passed on the same layout. runs/signoff.csv holds so-13's figures under pjd_eco.
+
+Own checks of so-13 on the ECO database, after sign-off (``make eco-checks`` and ``make eco-checks-fault`` inside ``make signoff``): the floorplan and scan targets (``--routed``: 8 chains of 3,388 to 3,392 flops, 97 clock gates with their test enables on the test port), the cell list, clocks at both corners (ctl_clk against core_clk -0.075 ns at slow and -0.099 ns at fast, within the flow's 0.1 ns; SRAM clock advance 0.921 to 0.983 ns at slow), hold buffers (0.402% of the cell area), the four-state reset check of the stitched netlist and the scan shift through all eight chains (64 of 64 bits each) passed. The ECO's equivalence proof passed its first step, the edits applied to release 1.0's placed netlist against the patched RTL:
+
+::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
+  equiv: PASS
+
+and failed its second, the routed netlist against that netlist register by register:
+
+::
+
+  Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register that has no partner ...
+  diagnosis: registers without partner (none found): candidate eco_u_lane_gen[0].u_lane.u_decode.extra_q[0]$_DFF_PN0_
+  diagnosis: registers without partner (no port rests on them): golden u_lane_gen[0].u_lane.u_decode.extra_q[0]$_DFF_PN0_
+  equiv: FAIL: eqcheck ended with exit 2
+  error: eco-equiv failed
+
+The ECO stage had given lane 0's new ``extra_q[0]`` register, which follows the patched netlist, the prefix of its repair cells, so the register had no partner by name; sign-off's equiv reports the same register as only in the synthesized netlist. The failure stands for so-13. Commit b331deb keeps the name, as the frozen table's list of new cells already expected. The ECO stage run again with it in the working copy (eco-15, equal to eco-10 but for that name and its repair-cell count of 2,644) and the second step run on eco-15's routed netlist against so-13's first-step netlist gave ``Verdict: EQUIVALENT (exit 0) ... mode strict, register by register`` in 11 s. No release run was made at that commit, and sign-off was not run on eco-15.
+
+Each own check failed on its bad input as it must, eleven expected failures in all: the cell list (netlist and DEF), floorplan, clocks, hold buffers (over the limit, unknown cell), the flow gate, the GDS merge, the four-state reset check (an open reset, ``s_axil_bvalid`` unknown), the scan shift (a broken link) and the ECO's equivalence proof (a swapped gate before ``u_regs``). The whole ``make signoff`` took 3 h 58 min and ended with make's error status, from sign-off's OPEN verdict and the failed proof.
