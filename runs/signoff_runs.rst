@@ -329,3 +329,29 @@ and failed its second, the routed netlist against that netlist register by regis
 The ECO stage had given lane 0's new ``extra_q[0]`` register, which follows the patched netlist, the prefix of its repair cells, so the register had no partner by name; sign-off's equiv reports the same register as only in the synthesized netlist. The failure stands for so-13. Commit b331deb keeps the name, as the frozen table's list of new cells already expected. The ECO stage run again with it in the working copy (eco-15, equal to eco-10 but for that name and its repair-cell count of 2,644) and the second step run on eco-15's routed netlist against so-13's first-step netlist gave ``Verdict: EQUIVALENT (exit 0) ... mode strict, register by register`` in 11 s. No release run was made at that commit, and sign-off was not run on eco-15.
 
 Each own check failed on its bad input as it must, eleven expected failures in all: the cell list (netlist and DEF), floorplan, clocks, hold buffers (over the limit, unknown cell), the flow gate, the GDS merge, the four-state reset check (an open reset, ``s_axil_bvalid`` unknown), the scan shift (a broken link) and the ECO's equivalence proof (a swapped gate before ``u_regs``). The whole ``make signoff`` took 3 h 58 min and ended with make's error status, from sign-off's OPEN verdict and the failed proof.
+
+so-14: release 1.0 at commit 868f4a0, not ended
+===============================================
+
+``make signoff-1.0 SIGNOFF_RELEASE=1 SIGNOFF_JOBS=4`` from a fresh clone at commit 868f4a0 was started after so-13's sign-off had ended, beside so-13's own checks and then CI. It rebuilt release 1.0's layout from an empty build folder and ran ``signoff run signoff/pjd.toml -j 4 --release`` under version 1.6d. When this record was written, 115 minutes into the command, it had passed lock, design, size, bench, structure, placement, macros, antenna, grid, crossings, coverage, electrical, parasitics, corners, slack, lvs, power, exceptions, constrained, clocks and sdc, with frozen and rebuilt not applicable, and was still running ir, drc, gatesim, routing, mutants, rtl and equiv. It has no verdict, and none is recorded; the own checks of its recipe had not started.
+
+CI at commit a44a923
+====================
+
+``.ci/run`` from a fresh clone at commit a44a923, with an empty environment (``env -i`` with only PATH) and no home folder, passed in 49 min 29 s, beside so-14's sign-off with four jobs. Steps, from the CI's own times file:
+
+::
+
+  flow synth                               95 s  passed  started at 5 s
+  equivalence of the placed netlist       259 s  passed  started at 233 s
+  sign-off early on the placed DEF        516 s  passed  started at 233 s
+  flow route                              451 s  passed  started at 624 s
+  equivalence on a swapped gate            39 s  passed  started at 1078 s
+  sign-off front end                     1252 s  passed  started at 0 s
+  ECO sign-off front end                 1356 s  passed  started at 1 s
+  ECO stage                              1169 s  passed  started at 1192 s
+  sign-off early on the ECO's DEF         599 s  passed  started at 2361 s
+  wall clock                             2960 s  passed
+  ci: every step passed
+
+The longest path runs through the flow to release 1.0's last stage (1,192 s), the ECO's stage (1,169 s, of which the cone classification by proof is about 7.5 minutes and the stage's corner extractions several more) and the early sign-off on the ECO's DEF (599 s). It is over the 30 minutes aimed at; CI at commit cc2f079, before the classification by proof and the corner extractions, took 16 min 28 s. The time on an idle machine at a44a923 was not measured.
