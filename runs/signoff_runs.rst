@@ -309,24 +309,9 @@ Sign-off's worst setup path at slow is the ECO stage's: lane 0's ``len_q[0]`` to
 
 equiv leaves 99 registers undecided, where so-8 left 64 on eco-7: the same 64, ``rest_q[0]`` of every lane, ``tail_q[0]`` of lanes 0, 2 and 3, and 28 ``place_q`` bits of lane 2 (build/signoff/pjd_eco/equiv/points.txt). The ECO's own sweep proves all of them equal but 65 (the 64 and lane 2's ``tail_q[0]``) at 10,000 conflicts a node, so the 34 others are pairs that the sweep settles and sign-off's check, with five times the conflicts on a miter of the whole block, does not. signoff/pending's row gives the 99 since this run; so-13 itself ran with the row's earlier text, which named 64, and the item was open either way. rtl passed on the same layout. runs/signoff.csv holds so-13's figures under pjd_eco.
 
-Own checks of so-13 on the ECO database, after sign-off (``make eco-checks`` and ``make eco-checks-fault`` inside ``make signoff``): the floorplan and scan targets (``--routed``: 8 chains of 3,388 to 3,392 flops, 97 clock gates with their test enables on the test port), the cell list, clocks at both corners (ctl_clk against core_clk -0.075 ns at slow and -0.099 ns at fast, within the flow's 0.1 ns; SRAM clock advance 0.921 to 0.983 ns at slow), hold buffers (0.402% of the cell area), the four-state reset check of the stitched netlist and the scan shift through all eight chains (64 of 64 bits each) passed. The ECO's equivalence proof passed its first step, the edits applied to release 1.0's placed netlist against the patched RTL:
+Own checks of so-13 on the ECO database, after sign-off (``make eco-checks`` and ``make eco-checks-fault`` inside ``make signoff``): the floorplan and scan targets (``--routed``: 8 chains of 3,388 to 3,392 flops, 97 clock gates with their test enables on the test port), the cell list, clocks at both corners (ctl_clk against core_clk -0.075 ns at slow and -0.099 ns at fast, within the flow's 0.1 ns; SRAM clock advance 0.921 to 0.983 ns at slow), hold buffers (0.402% of the cell area), the four-state reset check of the stitched netlist and the scan shift through all eight chains (64 of 64 bits each) passed. The ECO's equivalence proof passed its first step, the edits applied to release 1.0's placed netlist against the patched RTL (equivalent, registers matched freely), and failed its second, the routed netlist against that netlist register by register: the checker gave no answer, because lane 0's ``extra_q[0]`` register of the placed netlist had no partner in the routed one, where it was named ``eco_u_lane_gen[0].u_lane.u_decode.extra_q[0]$_DFF_PN0_``, and ``make eco-equiv`` failed. The checker's verdict and diagnosis lines are in tools/ (log excerpts, so-13).
 
-::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free ...
-  equiv: PASS
-
-and failed its second, the routed netlist against that netlist register by register:
-
-::
-
-  Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register that has no partner ...
-  diagnosis: registers without partner (none found): candidate eco_u_lane_gen[0].u_lane.u_decode.extra_q[0]$_DFF_PN0_
-  diagnosis: registers without partner (no port rests on them): golden u_lane_gen[0].u_lane.u_decode.extra_q[0]$_DFF_PN0_
-  equiv: FAIL: eqcheck ended with exit 2
-  error: eco-equiv failed
-
-The ECO stage had given lane 0's new ``extra_q[0]`` register, which follows the patched netlist, the prefix of its repair cells, so the register had no partner by name; sign-off's equiv reports the same register as only in the synthesized netlist. The failure stands for so-13. Commit b331deb keeps the name, as the frozen table's list of new cells already expected. The ECO stage run again with it in the working copy (eco-15, equal to eco-10 but for that name and its repair-cell count of 2,644) and the second step run on eco-15's routed netlist against so-13's first-step netlist gave ``Verdict: EQUIVALENT (exit 0) ... mode strict, register by register`` in 11 s. No release run was made at that commit, and sign-off was not run on eco-15.
+The ECO stage had given lane 0's new ``extra_q[0]`` register, which follows the patched netlist, the prefix of its repair cells, so the register had no partner by name; sign-off's equiv reports the same register as only in the synthesized netlist. The failure stands for so-13. Commit b331deb keeps the name, as the frozen table's list of new cells already expected. The ECO stage run again with it in the working copy (eco-15, equal to eco-10 but for that name and its repair-cell count of 2,644) and the second step run on eco-15's routed netlist against so-13's first-step netlist proved them equal, register by register, in 11 s. No release run was made at that commit, and sign-off was not run on eco-15.
 
 Each own check failed on its bad input as it must, eleven expected failures in all: the cell list (netlist and DEF), floorplan, clocks, hold buffers (over the limit, unknown cell), the flow gate, the GDS merge, the four-state reset check (an open reset, ``s_axil_bvalid`` unknown), the scan shift (a broken link) and the ECO's equivalence proof (a swapped gate before ``u_regs``). The whole ``make signoff`` took 3 h 58 min and ended with make's error status, from sign-off's OPEN verdict and the failed proof.
 
