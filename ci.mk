@@ -115,11 +115,12 @@ check-cells-layout:
 CI_DIR := $(BUILD)/ci
 CI_FRONT_END_JOBS ?= 4
 CI_EARLY_JOBS ?= 2
+CI_ECO_EARLY_JOBS ?= 4
 CI_CHECK_CPUS ?= 2
 
 .PHONY: ci
 ci:
-	@CI_DIR=$(CI_DIR) FRONT_END_JOBS=$(CI_FRONT_END_JOBS) EARLY_JOBS=$(CI_EARLY_JOBS) CHECK_CPUS=$(CI_CHECK_CPUS) \
+	@CI_DIR=$(CI_DIR) FRONT_END_JOBS=$(CI_FRONT_END_JOBS) EARLY_JOBS=$(CI_EARLY_JOBS) ECO_EARLY_JOBS=$(CI_ECO_EARLY_JOBS) CHECK_CPUS=$(CI_CHECK_CPUS) \
 	    PLACED_DEF=$(PLACED_DEF) ECO_EDIT_DEF=$(BUILD)/eco/pnr/eco_edit.def PYTHON=$(PYTHON) scripts/ci_steps.sh
 
 # the two proofs of equiv apart, so that the first can start once placement is done

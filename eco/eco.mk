@@ -65,25 +65,70 @@ eco_cones = $(PYTHON) eco/cones.py --release $(SYNTH_NETLIST) --patched $(ECO_NE
 	--macro $(MACROS) --scan-swap $(SCAN_SWAP) --expect $(ECO_CHANGES) --conflicts $(ECO_CONFLICTS) \
 	--undecided $(ECO_UNDECIDED)
 
-$(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/cones.txt $(ECO_PNR_DIR)/frozen.toml &: $(SYNTH_NETLIST) $(ECO_NETLIST) $(PNR_DIR)/8_eco.v \
-		eco/cones.py eco/prove.py $(LIB_VIEWS)
+# the edits are derived again unless ECO_EDITS=committed, which takes the copy in eco/edits while the
+# content of everything that they were derived from is unchanged; the derivation takes about ten minutes,
+# most of it in SAT sweeping, which would otherwise hold up CI
+ECO_EDITS ?= derive
+ECO_EDITS_DIR := eco/edits
+ECO_EDITS_INPUTS := $(SYNTH_NETLIST) $(ECO_NETLIST) $(PNR_DIR)/8_eco.v eco/cones.py eco/prove.py $(ECO_LIBERTY) \
+	tests/requirements.txt
+eco_edits_inputs = { echo "$(subst ",',$(eco_cones)) --added $(subst ",',$(ECO_ADDED))"; \
+	sha256sum $(ECO_EDITS_INPUTS) $$(command -v yosys-abc); }
+
+$(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/cones.txt $(ECO_PNR_DIR)/frozen.toml $(ECO_PNR_DIR)/inputs.txt &: \
+		$(SYNTH_NETLIST) $(ECO_NETLIST) $(PNR_DIR)/8_eco.v eco/cones.py eco/prove.py $(LIB_VIEWS)
 	mkdir -p $(ECO_PNR_DIR)
+	$(eco_edits_inputs) > $(ECO_PNR_DIR)/inputs.txt
+ifeq ($(ECO_EDITS),committed)
+	cmp $(ECO_PNR_DIR)/inputs.txt $(ECO_EDITS_DIR)/inputs.txt || \
+	    { echo "error: the edits in $(ECO_EDITS_DIR) were derived from other inputs; make eco-edits derives them again"; exit 1; }
+	gzip -dc $(ECO_EDITS_DIR)/edits.tcl.gz > $(ECO_PNR_DIR)/edits.tcl
+	cp $(ECO_EDITS_DIR)/cones.txt $(ECO_PNR_DIR)/cones.txt
+	cp $(ECO_FROZEN) $(ECO_PNR_DIR)/frozen.toml
+else
 	$(eco_cones) --layout $(PNR_DIR)/8_eco.v --added $(ECO_ADDED) --tcl $(ECO_PNR_DIR)/edits.tcl \
 	    --report $(ECO_PNR_DIR)/cones.txt --frozen $(ECO_PNR_DIR)/frozen.toml --work $(ECO_PNR_DIR)/sweep
+endif
 
-# the frozen table's exceptions are generated with the edits and committed; a stale copy stops the stage
-$(ECO_PNR_DIR)/frozen.ok: $(ECO_PNR_DIR)/edits.tcl $(ECO_FROZEN)
-	cmp $(ECO_PNR_DIR)/frozen.toml $(ECO_FROZEN) || \
-	    { echo "error: $(ECO_FROZEN) differs from $(ECO_PNR_DIR)/frozen.toml, which the edits come with"; exit 1; }
+# the committed copy has to be the edits as derived now; a stale copy stops the stage
+$(ECO_PNR_DIR)/edits.ok: $(ECO_PNR_DIR)/edits.tcl $(wildcard $(ECO_EDITS_DIR)/*)
+	gzip -dc $(ECO_EDITS_DIR)/edits.tcl.gz | cmp - $(ECO_PNR_DIR)/edits.tcl && \
+	    cmp $(ECO_EDITS_DIR)/cones.txt $(ECO_PNR_DIR)/cones.txt && cmp $(ECO_EDITS_DIR)/inputs.txt $(ECO_PNR_DIR)/inputs.txt || \
+	    { echo "error: $(ECO_EDITS_DIR) differs from the edits derived now; make eco-edits refreshes it"; exit 1; }
 	touch $@
+
+# the committed copy, refreshed from a derivation
+.PHONY: eco-edits
+eco-edits:
+	$(MAKE) $(ECO_PNR_DIR)/edits.tcl ECO_EDITS=derive
+	mkdir -p $(ECO_EDITS_DIR)
+	gzip -n -9 -c $(ECO_PNR_DIR)/edits.tcl > $(ECO_EDITS_DIR)/edits.tcl.gz
+	cp $(ECO_PNR_DIR)/cones.txt $(ECO_PNR_DIR)/inputs.txt $(ECO_EDITS_DIR)/
+	$(MAKE) $(ECO_PNR_DIR)/edits.ok $(ECO_PNR_DIR)/frozen.ok
+
+# a committed copy whose inputs changed must not be taken
+.PHONY: eco-edits-fault
+eco-edits-fault: $(ECO_PNR_DIR)/inputs.txt
+	rm -rf $(ECO_CHECKS_DIR)/faults/edits
+	mkdir -p $(ECO_CHECKS_DIR)/faults/edits/copy
+	cp $(ECO_EDITS_DIR)/* $(ECO_CHECKS_DIR)/faults/edits/copy/
+	sed -i '/eco\/prove.py$$/s/^[0-9a-f]/x/' $(ECO_CHECKS_DIR)/faults/edits/copy/inputs.txt
+	if $(MAKE) $(ECO_CHECKS_DIR)/faults/edits/edits.tcl ECO_EDITS=committed ECO_EDITS_DIR=$(ECO_CHECKS_DIR)/faults/edits/copy \
+	        ECO_PNR_DIR=$(ECO_CHECKS_DIR)/faults/edits > $(ECO_CHECKS_DIR)/faults/edits.txt 2>&1; then \
+	    cat $(ECO_CHECKS_DIR)/faults/edits.txt; echo "error: the committed edits were taken for changed inputs"; exit 1; \
+	fi
+	cat $(ECO_CHECKS_DIR)/faults/edits.txt
+	grep -q 'were derived from other inputs' $(ECO_CHECKS_DIR)/faults/edits.txt
+	@echo "expected failure seen"
 
 # the stage itself, on a copy of the routed database, timed at each corner on the hand-off's extraction
 ECO_CORNER_SCRIPTS := eco/corner_parasitics.tcl flow/handoff_spef.tcl flow/flow_back.mk
-.PHONY: eco-layout
+.PHONY: eco-edit eco-layout
+eco-edit: $(ECO_PNR_DIR)/eco_edit.def
 eco-layout: $(ECO_PNR_DIR)/reports/eco/gate.txt
 
 $(ECO_PNR_DIR)/eco_edit.odb $(ECO_PNR_DIR)/eco_edit.def &: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef \
-		$(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/frozen.ok eco/edit.tcl $(ECO_CORNER_SCRIPTS) $(BACK_SCRIPTS)
+		$(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/edits.ok $(ECO_PNR_DIR)/frozen.ok eco/edit.tcl $(ECO_CORNER_SCRIPTS) $(BACK_SCRIPTS)
 	$(pnr_env) RELEASE_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) $(router_run) -log $(ECO_PNR_DIR)/eco_edit.log eco/edit.tcl
 
 $(ECO_PNR_DIR)/eco.odb $(ECO_PNR_DIR)/eco.def $(ECO_PNR_DIR)/eco.v $(ECO_PNR_DIR)/eco.spef &: \
@@ -110,7 +155,7 @@ eco_checks = FLOORPLAN_DEF=$(ECO_PNR_DIR)/eco.def FLOORPLAN_FLAGS=--routed LAYOU
 	CHECKS_DIR=$(ECO_CHECKS_DIR)
 ECO_OWN_CHECKS := check-floorplan check-cells-layout check-clocks check-hold-buffers xcheck scan-shift eco-equiv
 ECO_OWN_FAULTS := check-cells-fault check-floorplan-fault check-clocks-fault check-hold-buffers-fault \
-	check-flow-gate-fault check-gds-merge-fault xcheck-fault scan-shift-fault eco-equiv-fault
+	check-flow-gate-fault check-gds-merge-fault xcheck-fault scan-shift-fault eco-equiv-fault eco-edits-fault
 
 .PHONY: eco-checks eco-checks-fault
 eco-checks:

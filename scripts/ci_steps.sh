@@ -122,8 +122,11 @@ beside "equivalence on a swapped gate" taskset -c "$(cpus 3)" make equiv-fault E
 step "flow finish" make finish
 step "flow eco" make eco
 [ -n "$stopped" ] || wait "$eco_synthesis" || stopped="ECO synthesis"
-step "ECO stage" make eco-layout
-beside "sign-off early on the ECO's DEF" signoff run signoff/pjd_eco.toml -j "$EARLY_JOBS" --out "$CI_DIR/signoff_eco_early" \
+# the ECO's edits come from their committed copy, which the stage takes only where everything that they
+# were derived from is unchanged; make signoff derives them again
+step "ECO edits" make eco-edit ECO_EDITS=committed
+beside "ECO stage" make eco-layout ECO_EDITS=committed
+beside "sign-off early on the ECO's DEF" signoff run signoff/pjd_eco.toml -j "$ECO_EARLY_JOBS" --out "$CI_DIR/signoff_eco_early" \
     --early "$ECO_EDIT_DEF"
 
 # verdict
