@@ -49,12 +49,12 @@ Mapping onto the routed database
 The ECO is a scripted stage on release 1.0's routed database (after its repair round), written to a folder of its own, so that release 1.0's database stays as it is. Its steps follow the review (Design review, Read bound review).
 
 #. The patched RTL is synthesized with the same script, library and settings as release 1.0. This netlist is the ECO's synthesized netlist for sign-off.
-#. The two synthesized netlists are compared by value. Every register input, macro input and output port of both is evaluated on 2,048 random patterns at the registers, ports and macro outputs, a quarter of them sparse and a quarter dense, with each register's clock-gate enable folded into its next state. An input whose values differ, or that only the patched netlist has, is changed. The registers that the patch names are rebuilt whether or not the patterns show a change, and any other change stops the stage. A register that one synthesis keeps and the other drops is one that the other found unobservable (bit 0 of the decoder's ``extra_q`` in lanes 0 and 2). Where no input that reads it changes on the patterns, the layout is brought to the patched netlist's registers: a patched-only register is added, a release-only one is removed with its chain closed around it, and the registers that read either (``eob_q`` of those two lanes) are rebuilt from the patched netlist, so that sign-off's equivalence check can pair every register.
-#. In a copy of the routed database, each changed register's data input is cut from its old net, its whole cone is created from the patched netlist under new names (``eco_``), joined to the layout's nets of the registers, ports and macro pins at its leaves, and the register is joined to it. New registers are created as the flow's scan flop under their synthesized names.
+#. The two synthesized netlists are compared by value. Every register input, macro input and output port of both is evaluated on 2,048 random patterns at the registers, ports and macro outputs, a quarter of them sparse and a quarter dense, with each register's clock-gate enable folded into its next state. An input whose values differ, or that only the patched netlist has, is changed. The others are compared by proof: the two netlists and the layout's netlist are read into one and-inverter graph over their shared registers, ports and macro outputs, which is swept by SAT at 10,000 conflicts a node, a fifth of the limit of sign-off's equivalence check. An input that the sweep does not prove equal is changed where the solver finds a pattern that tells the two apart, and undecided where it reaches the limit. Undecided inputs keep the release's logic, because rebuilt from the patched netlist they missed setup by 2.2 to 3.9 ns (runs eco-8 and eco-9), and sign-off's equivalence check leaves them open. The registers that the patch names are rebuilt whether or not the patterns show a change, and any other change stops the stage. A register that one synthesis keeps and the other drops is one that the other found unobservable (bit 0 of the decoder's ``extra_q`` in lanes 0 and 2). Where no input that reads it changes on the patterns, the layout is brought to the patched netlist's registers: a patched-only register is added, a release-only one is removed with its chain closed around it, and the registers that read either (``eob_q`` of those two lanes) are rebuilt from the patched netlist, so that sign-off's equivalence check can pair every register.
+#. In a copy of the routed database, each changed register's data input is cut from its old net, its whole cone is created from the patched netlist under new names (``eco_``), down to the registers, ports and macro pins at its leaves or to any inner net that the sweep proved equal to a layout net, where it joins that net, and the register is joined to it. New registers are created as the flow's scan flop under their synthesized names.
 #. The release's gates that then drive nothing are removed. The list is computed from the layout's netlist with the edits, and the stage stops if a listed gate still drives a cell that stays.
 #. The new cells are placed at the mean of the cells they connect to and legalized by the detailed placer, with every release cell locked.
 #. The leaves of the clock, reset and scan-enable trees are full at the library's fanout limit of eight. The new registers therefore take each of these pins in groups of eight or fewer from new leaf drivers (``eco_leaf_driver_N``), each a copy of the nearest leaf driver of a register that shares the pin in the patched netlist (for the clock, one that the patched netlist clocks straight from the port), driven from that driver's own input net where the net has room for one more load. A new register that the patched netlist puts behind a clock gate, or a changed register whose clock gate or enable changes, stops the stage in the comparison above.
 #. Each new register goes into a scan chain in front of the nearest core_clk flop whose scan input comes from a core_clk flop, on a chain no more than three flops longer than the shortest.
-#. The stage routes the changed nets globally and repairs setup in a first round on global routes, then routes them in detail, extracts, and repairs design rules, setup and hold in a second round on the extracted wires, and routes again. Hold and design rules wait for extracted wires, because global-route estimates of the release's routed nets call for buffers on paths that meet hold. In both rounds the release's cells are held: only new cells are sized or rebuilt, otherwise buffers are added, and no release cell moves. Every cell that repair adds is renamed with the ``eco_`` prefix. The stage then repairs antennas, refills the gaps with fill cells and writes the database, DEF, netlist and parasitics. The GDS is streamed from the DEF as for release 1.0. Placement of the whole design is not run again.
+#. The stage routes the changed nets globally and repairs setup in a first round on global routes, then routes them in detail, extracts each corner as the hand-off does (maximum RC at the slow corner, minimum RC at the fast one), and repairs design rules, setup and hold in a second round on those parasitics, and routes again. Hold and design rules wait for extracted wires, because global-route estimates of the release's routed nets call for buffers on paths that meet hold. In both rounds the release's cells are held: only new cells are sized or rebuilt, otherwise buffers are added, and no release cell moves. Every cell that repair adds is renamed with the ``eco_`` prefix. The stage then repairs antennas, refills the gaps with fill cells and writes the database, DEF, netlist and parasitics. The GDS is streamed from the DEF as for release 1.0. Placement of the whole design is not run again.
 
-The ECO has its own sign-off configuration: the same locked limits, the patched RTL and testbench, the resynthesized netlist as its synthesized netlist, and a frozen table that starts from release 1.0's routed DEF and keeps pins, pin order, outline, placement and the clock tree, except for the cells that the ECO adds (``eco_*`` and the new registers) and the gates that it removes. The exceptions are generated with the edits and committed, and the stage stops if they are stale. Its goals bound the cells added, removed and moved and the nets rerouted, from the edits before the run.
+The ECO has its own sign-off configuration: the same locked limits, the patched RTL and testbench, the resynthesized netlist as its synthesized netlist, and a frozen table that starts from release 1.0's routed DEF and keeps pins, pin order, outline, placement and the clock tree, except for the cells that the ECO adds (``eco_*`` and the new registers) and the gates that it removes. The exceptions are generated with the edits and committed, and the stage stops if they are stale. The edits themselves are committed too (eco/edits, written by ``make eco-edits``) with the SHA-256 of every file that they are derived from. A plain run derives them again and stops where they differ from that copy. CI sets ``ECO_EDITS=committed`` and takes the copy instead, which saves the ten minutes of the sweep, and stops where any of those files has changed. Its goals bound the cells added, removed and moved and the nets rerouted, from the edits before the run.
