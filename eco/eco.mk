@@ -97,6 +97,12 @@ $(ECO_PNR_DIR)/edits.ok: $(ECO_PNR_DIR)/edits.tcl $(wildcard $(ECO_EDITS_DIR)/*)
 	    { echo "error: $(ECO_EDITS_DIR) differs from the edits derived now; make eco-edits refreshes it"; exit 1; }
 	touch $@
 
+# the frozen table's exceptions are generated with the edits and committed; a stale copy stops the stage
+$(ECO_PNR_DIR)/frozen.ok: $(ECO_PNR_DIR)/edits.tcl $(ECO_FROZEN)
+	cmp $(ECO_PNR_DIR)/frozen.toml $(ECO_FROZEN) || \
+	    { echo "error: $(ECO_FROZEN) differs from $(ECO_PNR_DIR)/frozen.toml, which the edits come with"; exit 1; }
+	touch $@
+
 # the committed copy, refreshed from a derivation
 .PHONY: eco-edits
 eco-edits:
