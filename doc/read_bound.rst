@@ -57,4 +57,4 @@ The ECO is a scripted stage on release 1.0's routed database (after its repair r
 #. Each new register goes into a scan chain in front of the nearest core_clk flop whose scan input comes from a core_clk flop, on a chain no more than three flops longer than the shortest.
 #. The stage routes the changed nets globally and repairs setup in a first round on global routes, then routes them in detail, extracts each corner as the hand-off does (maximum RC at the slow corner, minimum RC at the fast one), and repairs design rules, setup and hold in a second round on those parasitics, and routes again. Hold and design rules wait for extracted wires, because global-route estimates of the release's routed nets call for buffers on paths that meet hold. In both rounds the release's cells are held: only new cells are sized or rebuilt, otherwise buffers are added, and no release cell moves. Every cell that repair adds is renamed with the ``eco_`` prefix. The stage then repairs antennas, refills the gaps with fill cells and writes the database, DEF, netlist and parasitics. The GDS is streamed from the DEF as for release 1.0. Placement of the whole design is not run again.
 
-The ECO has its own sign-off configuration: the same locked limits, the patched RTL and testbench, the resynthesized netlist as its synthesized netlist, and a frozen table that starts from release 1.0's routed DEF and keeps pins, pin order, outline, placement and the clock tree, except for the cells that the ECO adds (``eco_*`` and the new registers) and the gates that it removes. The exceptions are generated with the edits and committed, and the stage stops if they are stale. The edits themselves are committed too (eco/edits, written by ``make eco-edits``) with the SHA-256 of every file that they are derived from. A plain run derives them again and stops where they differ from that copy. CI sets ``ECO_EDITS=committed`` and takes the copy instead, which saves the ten minutes of the sweep, and stops where any of those files has changed. Its goals bound the cells added, removed and moved and the nets rerouted, from the edits before the run.
+The ECO has its own sign-off configuration: the same locked limits, the patched RTL and testbench, the resynthesized netlist as its synthesized netlist, and a frozen table that starts from release 1.0's routed DEF and keeps pins, pin order, outline, placement and the clock tree, except for the cells that the ECO adds (``eco_*`` and the new registers) and the gates that it removes. The exceptions are generated with the edits and committed, and the stage stops if they are stale. The edits themselves are committed too (eco/edits, written by ``make eco-edits``) with the SHA-256 of every file that they are derived from. A plain run derives them again and stops where they differ from that copy. CI sets ``ECO_EDITS_FROM=committed`` and takes the copy instead, which saves the ten minutes of the sweep, and stops where any of those files has changed. Its goals bound the cells added, removed and moved and the nets rerouted, from the edits before the run.

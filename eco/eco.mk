@@ -65,10 +65,10 @@ eco_cones = $(PYTHON) eco/cones.py --release $(SYNTH_NETLIST) --patched $(ECO_NE
 	--macro $(MACROS) --scan-swap $(SCAN_SWAP) --expect $(ECO_CHANGES) --conflicts $(ECO_CONFLICTS) \
 	--undecided $(ECO_UNDECIDED)
 
-# the edits are derived again unless ECO_EDITS=committed, which takes the copy in eco/edits while the
+# the edits are derived again unless ECO_EDITS_FROM=committed, which takes the copy in eco/edits while the
 # content of everything that they were derived from is unchanged; the derivation takes about ten minutes,
 # most of it in SAT sweeping, which would otherwise hold up CI
-ECO_EDITS ?= derive
+ECO_EDITS_FROM ?= derive
 ECO_EDITS_DIR := eco/edits
 ECO_EDITS_INPUTS := $(SYNTH_NETLIST) $(ECO_NETLIST) $(PNR_DIR)/8_eco.v eco/cones.py eco/prove.py $(ECO_LIBERTY) \
 	tests/requirements.txt
@@ -79,7 +79,7 @@ $(ECO_PNR_DIR)/edits.tcl $(ECO_PNR_DIR)/cones.txt $(ECO_PNR_DIR)/frozen.toml $(E
 		$(SYNTH_NETLIST) $(ECO_NETLIST) $(PNR_DIR)/8_eco.v eco/cones.py eco/prove.py $(LIB_VIEWS)
 	mkdir -p $(ECO_PNR_DIR)
 	$(eco_edits_inputs) > $(ECO_PNR_DIR)/inputs.txt
-ifeq ($(ECO_EDITS),committed)
+ifeq ($(ECO_EDITS_FROM),committed)
 	cmp $(ECO_PNR_DIR)/inputs.txt $(ECO_EDITS_DIR)/inputs.txt || \
 	    { echo "error: the edits in $(ECO_EDITS_DIR) were derived from other inputs; make eco-edits derives them again"; exit 1; }
 	gzip -dc $(ECO_EDITS_DIR)/edits.tcl.gz > $(ECO_PNR_DIR)/edits.tcl
@@ -106,7 +106,7 @@ $(ECO_PNR_DIR)/frozen.ok: $(ECO_PNR_DIR)/edits.tcl $(ECO_FROZEN)
 # the committed copy, refreshed from a derivation
 .PHONY: eco-edits
 eco-edits:
-	$(MAKE) $(ECO_PNR_DIR)/edits.tcl ECO_EDITS=derive
+	$(MAKE) $(ECO_PNR_DIR)/edits.tcl ECO_EDITS_FROM=derive
 	mkdir -p $(ECO_EDITS_DIR)
 	gzip -n -9 -c $(ECO_PNR_DIR)/edits.tcl > $(ECO_EDITS_DIR)/edits.tcl.gz
 	cp $(ECO_PNR_DIR)/cones.txt $(ECO_PNR_DIR)/inputs.txt $(ECO_EDITS_DIR)/
@@ -119,7 +119,7 @@ eco-edits-fault: $(ECO_PNR_DIR)/inputs.txt
 	mkdir -p $(ECO_CHECKS_DIR)/faults/edits/copy
 	cp $(ECO_EDITS_DIR)/* $(ECO_CHECKS_DIR)/faults/edits/copy/
 	sed -i '/eco\/prove.py$$/s/^[0-9a-f]/x/' $(ECO_CHECKS_DIR)/faults/edits/copy/inputs.txt
-	if $(MAKE) $(ECO_CHECKS_DIR)/faults/edits/edits.tcl ECO_EDITS=committed ECO_EDITS_DIR=$(ECO_CHECKS_DIR)/faults/edits/copy \
+	if $(MAKE) $(ECO_CHECKS_DIR)/faults/edits/edits.tcl ECO_EDITS_FROM=committed ECO_EDITS_DIR=$(ECO_CHECKS_DIR)/faults/edits/copy \
 	        ECO_PNR_DIR=$(ECO_CHECKS_DIR)/faults/edits > $(ECO_CHECKS_DIR)/faults/edits.txt 2>&1; then \
 	    cat $(ECO_CHECKS_DIR)/faults/edits.txt; echo "error: the committed edits were taken for changed inputs"; exit 1; \
 	fi

@@ -124,8 +124,8 @@ step "flow eco" make eco
 [ -n "$stopped" ] || wait "$eco_synthesis" || stopped="ECO synthesis"
 # the ECO's edits come from their committed copy, which the stage takes only where everything that they
 # were derived from is unchanged; make signoff derives them again
-step "ECO edits" make eco-edit ECO_EDITS=committed
-beside "ECO stage" make eco-layout ECO_EDITS=committed
+step "ECO edits" make eco-edit ECO_EDITS_FROM=committed
+beside "ECO stage" make eco-layout ECO_EDITS_FROM=committed
 beside "sign-off early on the ECO's DEF" signoff run signoff/pjd_eco.toml -j "$ECO_EARLY_JOBS" --out "$CI_DIR/signoff_eco_early" \
     --early "$ECO_EDIT_DEF"
 
