@@ -198,12 +198,12 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - -
      - eco.rst
    * - eco-15
-     - working copy, b331deb
-     - eco-10 with lane 0's new extra_q[0] register keeping its name; 2,644 repair cells, DEF otherwise equal to eco-10's
+     - working copy, b331deb (a55f432)
+     - eco-10 with lane 0's new extra_q[0] register keeping its name; 2,644 repair cells, DEF otherwise equal to eco-10's; rebuilt byte for byte by so-15 (a55f432); sign-off +0.317 setup, +0.076 hold (so-15)
      - -0.072
      - -0.15
      - +0.06
      - 0
      - 0
-     - -
+     - 3,663,640 (so-15)
      - eco.rst, signoff_runs.rst

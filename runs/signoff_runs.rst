@@ -340,3 +340,60 @@ CI at commit a44a923
   ci: every step passed
 
 The longest path runs through the flow to release 1.0's last stage (1,192 s), the ECO's stage (1,169 s, of which the cone classification by proof is about 7.5 minutes and the stage's corner extractions several more) and the early sign-off on the ECO's DEF (599 s). It is over the 30 minutes aimed at; CI at commit cc2f079, before the classification by proof and the corner extractions, took 16 min 28 s. The time on an idle machine at a44a923 was not measured.
+
+so-15: make signoff of release 1.1 from a fresh clone (commit a55f432)
+======================================================================
+
+``make signoff SIGNOFF_JOBS=5`` from a fresh clone at commit a55f432, which holds the ECO stage's fix of the new register's name (b331deb) and otherwise the ECO configuration of so-13. It rebuilt release 1.0's database from an empty build folder in 17 minutes (DEF sha256 77a63e04..., equal to rt-10's), derived the ECO's edits in 15 minutes (12 of them in SAT sweeping) and applied them in 5 (DEF sha256 72635d96..., equal to eco-15's), streamed the GDS and ran ``signoff run signoff/pjd_eco.toml -j 5 --record`` under version 1.6d, then the own checks on the ECO database and each own check on its bad input. Sign-off took 2 h 11 min, with at most 41.0 GB of the machine in use (nothing else ran then). The whole command took 3 h 54 min and ended with status 0: sign-off's OPEN verdict exits 0, and every own check passed.
+
+::
+
+  PASS  bench        16 of 16 items passed, 168 s
+        note: the runs took 59 s in all; over 40 s makes gatesim and mutants slow
+  PASS  slack        36 of 36 items passed, 1334 s
+  PASS  frozen       6 of 6 items passed, 1734 s
+        note: placement: frozen.except allows 192 changes
+        note: clock_tree: frozen.except allows 93 changes
+  PASS  lvs          11 of 11 items passed, 3891 s
+  PASS  drc          3 of 3 items passed, 4242 s
+  PASS  ir           2 of 2 items passed, 4490 s
+  PASS  mutants      2 of 2 items passed, 6001 s
+  PASS  rtl          7 of 7 items passed, 7809 s
+        note: not a full proof: 2707 of 84153 compare points rest on 20000 random cycles
+  OPEN  equiv        5 of 6 items passed, 7821 s
+        error registers: 83 of 27153 registers' next states are undecided: u_lane_gen[0].u_lane.done_q, ...
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF OPEN pjd_eco (not signed off): 29 passed; open: equiv; not applicable: rebuilt, levels, faults, record
+
+Every figure equals so-13's: setup +0.317 ns at slow and hold +0.076 ns at fast, 146.7 mW, static drop 0.088%, cell area 3,663,640 um2, wire length 12.44 m, coverage 95.6% and 95.3%, mutants 28 of 30 and 17 of 20, and the frozen figures 3,370 cells added, 192 removed, none moved or resized, 5,239 nets rerouted. runs/signoff.csv was written again unchanged.
+
+equiv now pairs lane 0's ``extra_q[0]``, which so-13 reported as only in the synthesized netlist, and leaves 83 registers undecided where so-13 left 99 (build/signoff/pjd_eco/equiv/points.txt): ``done_q``, ``err_q``, ``halted_q``, ``phase_q[1:0]``, ``rest_q[5:0]`` and ``tail_q[6:1]`` of every lane, ``tail_q[0]`` of lanes 0, 2 and 3, and 12 ``place_q`` bits of lane 2 (``place_q[110:100]`` and ``place_q[63]``), where so-13 had 28. The layouts differ only in that register's name, so the 16 bits are settled or not by the check's search itself. The ECO's own sweep leaves 65 of the 83 undecided. signoff/pending's row gives the 83 since this run; so-15 ran with the row's earlier text, and the item was open either way.
+
+Own checks on the ECO database (``make eco-checks``): floorplan and scan targets, cell list, clocks at both corners (ctl_clk against core_clk -0.075 ns at slow and -0.099 ns at fast; SRAM clock advance 0.921 to 0.983 ns at slow), hold buffers, the four-state reset check of the stitched netlist and the scan shift through all eight chains passed. The ECO's equivalence proof passed both steps: the edits applied to release 1.0's placed netlist against the patched RTL (equivalent, registers matched freely, 45 minutes), and the routed netlist against that netlist, register by register (equivalent, 11 s). The checker's verdicts are in tools/ (log excerpts, so-15). Each own check then failed on its bad input as it must, eleven expected failures, as in so-13.
+
+CI at commit cfcb8e5
+====================
+
+CI now takes the ECO's edits from their committed copy (eco/edits) where the SHA-256 of every file that they are derived from is unchanged, instead of deriving them again, and runs the ECO's early sign-off beside the ECO's routing rather than after it. ``make signoff`` still derives the edits and stops where the committed copy differs. so-15, started from the commit before this change, derived edits and a cone report byte for byte equal to the committed copy.
+
+A first start at commit a699f09 was stopped after two minutes, because the locked limits had not been put beside the clone and the lock check read N/A. The second, at the same commit, failed at the ECO's edits after 1,119 s, because the change had dropped the rule that checks the frozen table (``No rule to make target 'build/eco/pnr/frozen.ok'``). With the rule back, the step run by hand in that build showed a second fault: make hands its command-line variables to the stage script, which reads ``ECO_EDITS`` as the path of the edits, so the choice is now named ``ECO_EDITS_FROM`` (commit cfcb8e5).
+
+``.ci/run`` from a fresh clone at commit cfcb8e5, with an empty environment (``env -i`` with only PATH) and no home folder, then passed in 27 min 6 s (1,626 s, the wall-clock line 1,617 s), beside the own checks of so-15 (the ECO's equivalence proof). Steps, from the CI's own times file:
+
+::
+
+  flow synth                               82 s  passed  started at 5 s
+  equivalence of the placed netlist       299 s  passed  started at 195 s
+  flow cts                                406 s  passed  started at 195 s
+  sign-off early on the placed DEF        586 s  passed  started at 195 s
+  flow route                              511 s  passed  started at 601 s
+  flow eco                                 65 s  passed  started at 1157 s
+  ECO edits                                48 s  passed  started at 1222 s
+  sign-off front end                     1341 s  passed  started at 0 s
+  ECO sign-off front end                 1410 s  passed  started at 1 s
+  ECO stage                               175 s  passed  started at 1270 s
+  sign-off early on the ECO's DEF         347 s  passed  started at 1270 s
+  wall clock                             1617 s  passed
+  ci: every step passed
+
+The longest path is now the flow to release 1.0's last stage (1,222 s), the ECO's edits applied (48 s) and the ECO's early sign-off with four jobs (347 s). The ECO's routed DEF that CI built equals so-15's byte for byte (sha256 72635d96...). ``make eco-edits-fault`` in the same build, which changes one hash of a copy of the committed inputs, stopped the stage with ``the edits in build/eco/checks/faults/edits/copy were derived from other inputs`` as it must. The time on an idle machine was not measured.
