@@ -167,6 +167,8 @@ Both trials ran on a copy of eco-10's routed database in the working copy (the d
 
 What would close the last 0.072 ns is a stronger gate where two late paths share the release's ``_193684_``. Sizing it is ruled out by the held release cells and the goal of no resized cell, and the repair's own copies of gates, allowed in the second trial, gained less than they cost. The miss stays open.
 
+The worst path read again on so-15's ECO database (equal to eco-15's) with each corner on the hand-off's extraction gives the same -0.072 ns. The path runs from lane 0's ``len_q[0]`` through ``rebuffer3648`` (buf_2, fanout 5, 0.040 pF), ``_193684_`` and the two repair buffers into the 32-bit address carry chain of release gates, 26 stages to ``addr_q[30]``. Its capture clock arrives 0.318 ns before its launch clock (2.262 against 2.580 ns), of which 0.148 ns comes back as pessimism removal. ``_193684_`` abuts a new ``eco_remap69231`` (nand2_2) on the left and the release's ``_193685_`` on the right, so a larger cell would not fit without moving a cell. Closing the miss would need a moved or resized release cell or a change to the clock tree, which the frozen table and the goals rule out.
+
 Testbench on release 1.0's RTL
 ==============================
 
@@ -199,7 +201,7 @@ On the patched RTL every run passes, and the workload gives 64.00 cycles a block
 Result
 ======
 
-Release 1.1's database is eco-10. The clean ``make signoff`` of commit 868f4a0 rebuilt it byte for byte (DEF sha256 11f9e1b9...). Sign-off run so-13 gave SIGNOFF OPEN with 29 checks passed and equiv open (runs/signoff_runs.rst):
+Release 1.1's database is eco-15, which equals eco-10 but for one register's name. The clean ``make signoff`` of commit 868f4a0 rebuilt eco-10 byte for byte (DEF sha256 11f9e1b9...), and that of commit a55f432 rebuilt eco-15 byte for byte (DEF sha256 72635d96..., so-15). Sign-off run so-13 gave SIGNOFF OPEN with 29 checks passed and equiv open (runs/signoff_runs.rst):
 
 =====================================  =================  ==================
 figure                                 release 1.0        release 1.1
@@ -212,6 +214,6 @@ cells added, removed, moved, resized   -                  3,370, 192, 0, 0
 nets rerouted                          -                  5,239
 =====================================  =================  ==================
 
-Own checks of so-13 on eco-10 passed but the second step of the ECO's equivalence proof, which found lane 0's new ``extra_q[0]`` register without a partner, because the stage had given it the repair cells' prefix (runs/signoff_runs.rst, so-13). The stage keeps its name since commit b331deb; eco-15, the stage run again with that change in the working copy, equals eco-10 but for that name and has 2,644 repair cells, and its routed netlist passes the second step. Hand-off views of eco-10 were built and checked (runs/handoff.rst).
+Own checks of so-13 on eco-10 passed but the second step of the ECO's equivalence proof, which found lane 0's new ``extra_q[0]`` register without a partner, because the stage had given it the repair cells' prefix (runs/signoff_runs.rst, so-13). The stage keeps its name since commit b331deb; eco-15, the stage run again with that change in the working copy, equals eco-10 but for that name and has 2,644 repair cells, and its routed netlist passes the second step. so-15 ran sign-off and every own check on eco-15 from a fresh clone: SIGNOFF OPEN with equiv open (83 registers undecided), the same figures as so-13, and both steps of the ECO's proof equivalent. Hand-off views of eco-10 were built and checked (runs/handoff.rst); those of eco-15 were not built.
 
 What stays open: sign-off's equiv leaves 99 unchanged decoder registers undecided between the layout and the resynthesized netlist (signoff/pending, a 'tool:' row), so release 1.1 is not signed off at the release bars; and on the delivered maximum-RC SPEF the slow corner misses setup by 0.072 ns on five endpoints (signoff/pending, the stage's gate row ``eco``). ``make eco-bench-verilator`` and ``make eco-bench-lint`` build and lint the patched bench.
