@@ -374,7 +374,7 @@ Own checks on the ECO database (``make eco-checks``): floorplan and scan targets
 so-16: release 1.0 at commit a55f432, not ended
 ===============================================
 
-``make signoff-1.0 SIGNOFF_RELEASE=1 SIGNOFF_JOBS=6`` from a fresh clone at commit a55f432, so-15's commit, was started once so-15's sign-off had ended and CI at cfcb8e5 had passed (a start two minutes earlier was stopped so that CI would not share the machine's memory with a sign-off run). It rebuilt release 1.0's layout from an empty build folder in 18 minutes (DEF sha256 77a63e04..., equal to rt-10's) and ran ``signoff run signoff/pjd.toml -j 6 --release`` under version 1.6d. When this record was written, 66 minutes into sign-off, it had passed lock, design, size, bench, placement, structure, grid, antenna, coverage, crossings, macros, electrical, parasitics, corners, slack, power, exceptions, constrained, clocks and sdc, with frozen and rebuilt not applicable, and was still running lvs, drc, ir, gatesim, routing, mutants, rtl and equiv. It was ended by the stop that followed, gives no verdict, and none is recorded. The last complete run of release 1.0 is so-10 at commit 6cd0bac (PASS).
+``make signoff-1.0 SIGNOFF_RELEASE=1 SIGNOFF_JOBS=6`` from a fresh clone at commit a55f432, so-15's commit, was started once so-15's sign-off had ended and CI at cfcb8e5 had passed (a start two minutes earlier was stopped so that CI would not share the machine's memory with a sign-off run). It rebuilt release 1.0's layout from an empty build folder in 18 minutes (DEF sha256 77a63e04..., equal to rt-10's) and ran ``signoff run signoff/pjd.toml -j 6 --release`` under version 1.6d. When this record was written, 66 minutes into sign-off, it had passed lock, design, size, bench, placement, structure, grid, antenna, coverage, crossings, macros, electrical, parasitics, corners, slack, power, exceptions, constrained, clocks and sdc, with frozen and rebuilt not applicable, and was still running lvs, drc, ir, gatesim, routing, mutants, rtl and equiv. It was stopped there, 68 minutes into sign-off, so that the session could end between runs, since the rest would have taken about another hour. It gives no verdict, and none is recorded. The last complete run of release 1.0 is so-10 at commit 6cd0bac (PASS).
 
 CI at commit cfcb8e5
 ====================
