@@ -376,6 +376,23 @@ so-16: release 1.0 at commit a55f432, not ended
 
 ``make signoff-1.0 SIGNOFF_RELEASE=1 SIGNOFF_JOBS=6`` from a fresh clone at commit a55f432, so-15's commit, was started once so-15's sign-off had ended and CI at cfcb8e5 had passed (a start two minutes earlier was stopped so that CI would not share the machine's memory with a sign-off run). It rebuilt release 1.0's layout from an empty build folder in 18 minutes (DEF sha256 77a63e04..., equal to rt-10's) and ran ``signoff run signoff/pjd.toml -j 6 --release`` under version 1.6d. When this record was written, 66 minutes into sign-off, it had passed lock, design, size, bench, placement, structure, grid, antenna, coverage, crossings, macros, electrical, parasitics, corners, slack, power, exceptions, constrained, clocks and sdc, with frozen and rebuilt not applicable, and was still running lvs, drc, ir, gatesim, routing, mutants, rtl and equiv. It was stopped there, 68 minutes into sign-off, so that the session could end between runs, since the rest would have taken about another hour. It gives no verdict, and none is recorded. The last complete run of release 1.0 is so-10 at commit 6cd0bac (PASS).
 
+so-17: release 1.0 at commit a55f432
+====================================
+
+``make signoff-1.0 SIGNOFF_RELEASE=1 SIGNOFF_JOBS=6`` from a fresh clone at commit a55f432, so-15's commit, with no other sign-off run on the machine (trials of the ECO stage, each under 4 GB, ran beside it in the working copy). It rebuilt release 1.0's layout from an empty build folder in 9 minutes (DEF sha256 77a63e04..., equal to rt-10's), streamed the GDS, ran ``signoff run signoff/pjd.toml -j 6 --release`` under version 1.6d (66 minutes, its last check rtl ending at 3,963 s), then the own checks and each own check on its bad input. The whole command took 1 h 18 min and ended with status 0; the highest memory use sampled on the machine was 39.2 GB of 47 GB. Verdict and excerpts:
+
+::
+
+  PASS  slack        36 of 36 items passed, 760 s
+  PASS  lvs          11 of 11 items passed, 2155 s
+  PASS  equiv        6 of 6 items passed, 2216 s
+  PASS  drc          3 of 3 items passed, 2585 s
+  PASS  mutants      2 of 2 items passed, 3035 s
+  PASS  rtl          7 of 7 items passed, 3963 s
+  SIGNOFF PASS pjd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal so-6's and so-10's: setup +0.401 ns at slow, hold +0.077 ns at fast, 146.02 mW, 190,040 cells after synthesis, 64 cycles a block. The rtl check again rests 2,694 of 83,913 compare points on random cycles. The own checks passed: floorplan and scan targets, the cell list, clocks, hold buffers, the four-state reset check, the scan shift and the two-step equivalence proof (both steps equivalent). Each own check then failed on its bad input as it must, eleven expected failures. This is release 1.0's run at release 1.1's run commit that so-14 and so-16 did not complete.
+
 CI at commit cfcb8e5
 ====================
 
