@@ -55,6 +55,6 @@ The ECO is a scripted stage on release 1.0's routed database (after its repair r
 #. The new cells are placed at the mean of the cells they connect to and legalized by the detailed placer, with every release cell locked.
 #. The leaves of the clock, reset and scan-enable trees are full at the library's fanout limit of eight. The new registers therefore take each of these pins in groups of eight or fewer from new leaf drivers (``eco_leaf_driver_N``), each a copy of the nearest leaf driver of a register that shares the pin in the patched netlist (for the clock, one that the patched netlist clocks straight from the port), driven from that driver's own input net where the net has room for one more load. A new register that the patched netlist puts behind a clock gate, or a changed register whose clock gate or enable changes, stops the stage in the comparison above.
 #. Each new register goes into a scan chain in front of the nearest core_clk flop whose scan input comes from a core_clk flop, on a chain no more than three flops longer than the shortest.
-#. The stage routes the changed nets globally and repairs setup in a first round on global routes, then routes them in detail, extracts each corner as the hand-off does (maximum RC at the slow corner, minimum RC at the fast one), and repairs design rules, setup and hold in a second round on those parasitics, and routes again. Hold and design rules wait for extracted wires, because global-route estimates of the release's routed nets call for buffers on paths that meet hold. In both rounds the release's cells are held: only new cells are sized or rebuilt, otherwise buffers are added, and no release cell moves. Every cell that repair adds is renamed with the ``eco_`` prefix. The stage then repairs antennas, refills the gaps with fill cells and writes the database, DEF, netlist and parasitics. The GDS is streamed from the DEF as for release 1.0. Placement of the whole design is not run again.
+#. The stage routes the changed nets globally and repairs setup in a first round on global routes, then routes them in detail, extracts each corner as the hand-off does (maximum RC at the slow corner, minimum RC at the fast one), and repairs design rules, setup and hold in a second round on those parasitics, and routes again. Hold and design rules wait for extracted wires, because global-route estimates of the release's routed nets call for buffers on paths that meet hold. In both rounds the release's cells are held: only new cells are sized or rebuilt, otherwise buffers are added, and no release cell moves. Every cell that repair adds is renamed with the ``eco_`` prefix. The stage then repairs antennas and ends with a closing step on the routed wires: on each path that ends under +0.02 ns at the slow corner, a release load that repair left behind a new buffer among the new loads moves back to the net that drove it in release 1.0, that buffer is sized down to the smallest one, the touched nets are routed again and both corners are extracted and timed again, in up to four rounds (runs/eco.rst, eco-16). It then refills the gaps with fill cells and writes the database, DEF, netlist and parasitics. The GDS is streamed from the DEF as for release 1.0. Placement of the whole design is not run again.
 
 The ECO has its own sign-off configuration: the same locked limits, the patched RTL and testbench, the resynthesized netlist as its synthesized netlist, and a frozen table that starts from release 1.0's routed DEF and keeps pins, pin order, outline, placement and the clock tree, except for the cells that the ECO adds (``eco_*`` and the new registers) and the gates that it removes. The exceptions are generated with the edits and committed, and the stage stops if they are stale. The edits themselves are committed too (eco/edits, written by ``make eco-edits``) with the SHA-256 of every file that they are derived from. A plain run derives them again and stops where they differ from that copy. CI sets ``ECO_EDITS_FROM=committed`` and takes the copy instead, which saves the ten minutes of the sweep, and stops where any of those files has changed. Its goals bound the cells added, removed and moved and the nets rerouted, from the edits before the run.

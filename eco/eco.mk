@@ -138,7 +138,7 @@ $(ECO_PNR_DIR)/eco_edit.odb $(ECO_PNR_DIR)/eco_edit.def &: $(PNR_DIR)/8_eco.odb 
 	$(pnr_env) RELEASE_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) $(router_run) -log $(ECO_PNR_DIR)/eco_edit.log eco/edit.tcl
 
 $(ECO_PNR_DIR)/eco.odb $(ECO_PNR_DIR)/eco.def $(ECO_PNR_DIR)/eco.v $(ECO_PNR_DIR)/eco.spef &: \
-		$(ECO_PNR_DIR)/eco_edit.odb eco/route.tcl $(ECO_CORNER_SCRIPTS) $(BACK_SCRIPTS)
+		$(ECO_PNR_DIR)/eco_edit.odb eco/route.tcl eco/close.tcl $(ECO_CORNER_SCRIPTS) $(BACK_SCRIPTS)
 	$(pnr_env) RELEASE_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) $(router_run) -log $(ECO_PNR_DIR)/eco.log eco/route.tcl
 
 # the stage's own timing reads the kit's cell views on the hand-off's extraction, and sign-off its own, so

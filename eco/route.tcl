@@ -274,6 +274,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 count_moved "antenna repair"
+
+# closing step on the routed wires, each corner on the hand-off's extraction (eco/close.tcl)
+source eco/close.tcl
+set close_target [setting ECO_CLOSE_TARGET 0.02]
+set close_rounds [setting ECO_CLOSE_ROUNDS 4]
+puts "eco: closing step moved [close_late_paths $close_target $close_rounds] loads"
+count_moved "closing step"
 report_footer $reports/drc.rpt 1 route
 check_antennas -report_file $reports/antenna.rpt
 report_footer $reports/antenna.rpt 1 route

@@ -88,7 +88,8 @@ reason = "eco_* are the gates of the rebuilt cones, the leaf drivers of the new 
 # registers and 33 leaf drivers make 1,232 cells, with three times as many again allowed for repair, since
 # the first round aims 1.0 ns further on the new paths (eco-10 added 2,645 repair cells); 192 release cells
 # are left driving nothing; release cells are held, so none is resized or moved; the edits create 1,232
-# nets and touch 569 of the layout's, with three times as many again allowed for repair
+# nets and touch 569 of the layout's, with three times as many again allowed for repair; the closing step on the
+# routed wires (eco/close.tcl) only moves release loads back to their release nets and sizes new buffers down
 [[goal]]
 figure = "cells_added"
 max = 4928
