@@ -169,6 +169,52 @@ What would close the last 0.072 ns is a stronger gate where two late paths share
 
 The worst path read again on so-15's ECO database (equal to eco-15's) with each corner on the hand-off's extraction gives the same -0.072 ns. The path runs from lane 0's ``len_q[0]`` through ``rebuffer3648`` (buf_2, fanout 5, 0.040 pF), ``_193684_`` and the two repair buffers into the 32-bit address carry chain of release gates, 26 stages to ``addr_q[30]``. Its capture clock arrives 0.318 ns before its launch clock (2.262 against 2.580 ns), of which 0.148 ns comes back as pessimism removal. ``_193684_`` abuts a new ``eco_remap69231`` (nand2_2) on the left and the release's ``_193685_`` on the right, so a larger cell would not fit without moving a cell. Closing the miss would need a moved or resized release cell or a change to the clock tree, which the frozen table and the goals rule out.
 
+eco-16: a closing step on the routed wires
+------------------------------------------
+
+The late path of eco-10 and eco-15 met in release 1.0 by +0.650 ns, timed on release 1.0's database in the same way (the hand-off's maximum-RC extraction with the kit's cell views). In the ECO database the path reaches ``_193696_`` 0.52 ns later: the first round's repair put the release loads ``_193691_`` and ``_193692_`` of ``_193684_`` behind a new buffer (``eco_rebuffer65261``, with the new ``eco_cell_396``), and the load ``_193693_`` of ``_193692_`` behind another (``eco_rebuffer65311``, with the new ``eco_cell_390`` and ``eco_cell_391``). The buffers were put in for the new loads, which the first round aims 1.0 ns further at, and the release loads went behind them with the new ones. Release 1.0 drives those loads directly.
+
+The ECO stage now ends with a closing step on its routed database (eco/close.tcl, sourced by eco/route.tcl after antenna repair and before fill). In rounds of at most four, each path that ends under +0.02 ns at the slow corner is walked, and each release load on it that sits behind a new buffer or a pair of new inverters moves back to the net ahead of them; a new buffer so left behind a release gate is sized down to buf_2, so that it loads that gate least, and a new buffer left driving nothing is removed. The touched nets are routed again and both corners are timed again on the hand-off's extraction. Release cells neither move nor change size: the step only reconnects release pins to the nets that drove them in release 1.0, and sizes new cells down in place.
+
+eco-16 is the stage run with this step, in the working copy, from release 1.0's database as so-17 rebuilt it (DEF equal to rt-10's) and the committed edits. Up to the closing step it equals eco-15 (-0.072 ns worst, -0.15 ns total at slow). The step's rounds:
+
+=====  ========================================================  ================  ==========  ===========
+round  change                                                    setup, slow (ns)  total (ns)  nets routed
+=====  ========================================================  ================  ==========  ===========
+-      eco-15's routed database                                  -0.072            -0.15       -
+1      8 release loads back to release nets, on 5 paths; 2 new   -0.15             -0.28       18
+       buffers buf_4 to buf_2
+2      ``_193686_`` back onto ``_193685_``'s net, whose new      +0.027            0.00        4
+       buffer ``eco_rebuffer65310`` goes from buf_8 to buf_2
+3      no path under +0.02 ns                                    +0.027            0.00        -
+=====  ========================================================  ================  ==========  ===========
+
+Round 1 made lane 0's path worse, as the eco-14 bypass trial had, because ``_193684_`` then drives its release loads again beside the buf_8 that repair had put behind ``_193685_`` (an o21ai_1 edge of 0.61 ns). Round 2 moved that gate's release load back as well and sized the buffer down, and every path met. After the step the stage's own timing reads +0.0271 ns setup at slow (core_clk) and +0.0579 ns hold at fast (ctl_clk; core_clk +0.0817 ns), with no routing or antenna violation and no release cell away from its place; the stage's gate passes slack, unconstrained, macros, supply, wiring, drc and antenna with nothing pending, so its row in signoff/pending is gone. The step moved 9 loads and sized 3 new buffers down; it added no cell and removed none. eco-16's DEF has sha256 86a90b3c....
+
+Trials on the way (eco-16 trials)
+---------------------------------
+
+Before the closing step, eight changes to the edits or to repair were each run through the whole stage, and three closing variants on eco-15's routed database. Each is timed as above; none is part of the flow, and their scripts and patches are in eco/trials/. ``release_slack.tcl`` lists the setup slack of release 1.0's nets (83,372 under 1.0 ns; leaving the paths into the changed registers out changed none of the listed nets that the new cones read). ``cones_tight.patch`` lets the cone copy go on through such nets instead of stopping at them (t1.0, t0.7 and tl ran before its depth limit was added), ``guard.patch`` marks the release nets under 1.0 ns that new cells read as not to be buffered by repair, and ``tap.patch`` gives the new loads of each such net a buffer of their own beside its driver.
+
+=====  ====================================================================  ========  ========  ========
+trial  change                                                                round 1   final     total
+                                                                             (ns)      (ns)      (ns)
+=====  ====================================================================  ========  ========  ========
+t1.0   copies go on through every release net under 1.0 ns, to any depth     -0.40     -0.41     -5.26
+       (135 nets, 1,199 gates copied)
+t0.7   the same under 0.7 ns (77 nets, 1,165 gates)                          -0.93     -0.93     -25.76
+tl     copies go on through the three nets of eco-15's late paths that new   -0.29     -0.29     -0.81
+       cells read (1,121 gates)
+A      through every net under 1.0 ns, one net deep (32 nets)                -0.59     -0.63     -21.62
+B      repair may not buffer the 50 release nets under 1.0 ns that new       -0.11     -0.09     -0.20
+       cells read
+C      seven fetch-unit nets copied through, and B                           -0.08     -0.08     -0.20
+D      the seven nets alone                                                  -0.57     -0.48     -1.47
+E      46 such nets give their new loads a buffer of their own, and B        -0.22     -0.11     -0.14
+=====  ====================================================================  ========  ========  ========
+
+Copying further through late release nets makes the new beats-left paths (``file_beats_q`` to ``left_q``) longer, since the patched synthesis's logic for them is deeper than the release nets that they stop at, and those cells are routed last (t1.0, t0.7, A, D). Holding the late nets unbuffered (B, C, E) keeps the release loads on their drivers, but leaves the new loads there too, so ``len_q[0]``'s register drives 0.051 pF instead of 0.018 pF. The closing variants on eco-15's routed database fed each release load behind a new buffer from a new copy of the release gate ahead of it, one size up where the cell list has one (``clone.tcl``): -0.116 ns with the copy placed at the load or beside the gate (no free site was nearer than 137 um for one copy), and -0.229 ns with a copy's register input taken through an existing buffer. Lane 2's paths and ``len_q[2]`` met in all three, but lane 0's path then started at ``len_q[1]``, whose register drove the copy's input as well. Moving the loads back and sizing the buffers down (the closing step) is the only change that met every path.
+
 Testbench on release 1.0's RTL
 ==============================
 

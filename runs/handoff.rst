@@ -258,7 +258,24 @@ shift  slow    +23.5597    +0.2088    0
 shift  fast    +26.1770    +0.0561    0
 =====  ======  ==========  =========  =================
 
-Hold is met at both corners in both modes. Setup at slow misses by 0.072 ns, as the ECO stage measured it on the same extraction (runs/eco.rst), on lane 0's ``addr_q[30]``, ``addr_q[31]`` and ``len_q[2]`` and two lane 2 endpoints at -0.000 ns. The item is open in signoff/pending.
+Hold is met at both corners in both modes. Setup at slow misses by 0.072 ns, as the ECO stage measured it on the same extraction (runs/eco.rst), on lane 0's ``addr_q[30]``, ``addr_q[31]`` and ``len_q[2]`` and two lane 2 endpoints at -0.000 ns. The item was open in signoff/pending until eco-16 (below).
+
+Release 1.1 hand-off (ECO run eco-16)
+=====================================
+
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fault`` with ``HANDOFF_LAYOUT=build/eco/pnr/eco`` and ``HANDOFF_DIR=build/eco/handoff``, on eco-16's database in the working copy (eco-15 with the ECO stage's closing step, runs/eco.rst; DEF sha256 86a90b3c...). The views read back as the block: 221,417 instances in the netlist and the routed block without fill, the abstract true of the DEF (0 of its checks failed), both SPEF files consistent (221,792 nets, 2,219.4 pF at maximum RC, 1,743.9 pF at minimum RC), and the timing models within the check's bounds (0.0199 ns at slow and 0.0131 ns at fast against 0.03). Each of the six bad inputs failed as it must, and the three targets ended with status 0. Block timing on the delivered views, the same with the mode's own constraints (``build/eco/handoff/checks/timing.txt``):
+
+=====  ======  ==========  =========  =================
+mode   corner  setup (ns)  hold (ns)  setup endpoints
+                                      missed
+=====  ======  ==========  =========  =================
+func   slow    +0.0273     +0.2088    0
+func   fast    +2.6209     +0.0561    0
+shift  slow    +23.5596    +0.2088    0
+shift  fast    +26.1770    +0.0561    0
+=====  ======  ==========  =========  =================
+
+Setup and hold are met in both modes at both corners on the delivered views, which is what a chip-level timing run on them should reproduce. eco-16 has not yet been rebuilt by a clean ``make signoff``.
 
 Timing correlation (corr-1)
 ===========================

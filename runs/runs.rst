@@ -207,3 +207,23 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - 0
      - 3,663,640 (so-15)
      - eco.rst, signoff_runs.rst
+   * - eco-16 trials
+     - working copy, patches and scripts in eco/trials
+     - eight changes to the cone copy or to repair through the whole stage, three gate-copy variants on eco-15's routed database (no step kept)
+     - -0.93 to -0.08
+     - -25.76 to -0.14
+     - +0.06
+     - 0
+     - -
+     - -
+     - eco.rst
+   * - eco-16
+     - working copy, the commit that adds eco/close.tcl
+     - eco-15 with the closing step on the routed wires: 9 release loads back to their release nets, 3 new buffers sized down, 22 nets routed again, none of the release's cells moved or resized; DEF 86a90b3c...
+     - +0.027
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - -
+     - eco.rst
