@@ -162,14 +162,14 @@ Timing correlation
 
 A chip-level run that times the block from the delivered netlist and SPEF should reproduce the hand-off figures below, which the router's timer gives on the delivered views. The Liberty models give the block's port slacks within 0.02 ns, apart from the reset inputs (the hand-off record, Liberty). Sign-off's own figures are higher and will not be reproduced at the chip level.
 
-=================  ==============  ==============  ===============  ==============
-figure (ns)        rt-10 hand-off  so-6 (rt-10)    eco-10 hand-off  so-13 (eco-10)
-=================  ==============  ==============  ===============  ==============
-setup, func, slow  +0.0373         +0.401          -0.0722          +0.317
-hold, func, fast   +0.0562         +0.077          +0.0561          +0.076
-=================  ==============  ==============  ===============  ==============
+=================  ==============  ==============  ===============  ==============  ===============
+figure (ns)        rt-10 hand-off  so-6 (rt-10)    eco-10 hand-off  so-13 (eco-10)  eco-16 hand-off
+=================  ==============  ==============  ===============  ==============  ===============
+setup, func, slow  +0.0373         +0.401          -0.0722          +0.317          +0.0273
+hold, func, fast   +0.0562         +0.077          +0.0561          +0.076          +0.0561
+=================  ==============  ==============  ===============  ==============  ===============
 
-Release 1.1's figures are those of ECO run eco-10, the database of release 1.1; its hand-off is in the hand-off record, and eco-7's earlier figures in Release 1.1 ECO runs.
+eco-16 is eco-15 (equal to eco-10 but for one register's name) with the ECO stage's closing step on the routed wires, and its hand-off views meet setup and hold at both corners in both modes; a chip-level run on them should reproduce the last column. eco-16 has not been rebuilt by a clean ``make signoff`` yet, so release 1.1's signed-off figures are still eco-15's (so-15). The hand-offs are in the hand-off record, and eco-7's earlier figures in Release 1.1 ECO runs.
 
 The hand-off figures hold for the settings below. With the delivered constraints the worst hold at fast is an output port path, 0.3 ps below the +0.0565 ns that the mode's own constraints give (the hand-off record, Two-corner parasitics).
 
@@ -319,4 +319,4 @@ Not analysed
 - The phase tolerance was computed at the slow and fast corners only, the two corners that the flow's timer sessions define.
 - In the Liberty models the setup arcs of ``core_rst_n`` and ``ctl_rst_n`` count from the clock pin, while the block bounds those inputs by a delay that leaves the clock latency out. The models therefore overstate the reset pins' setup slack by about the clock latency (2.23 ns on ``core_rst_n`` at slow in the hand-off of rt-10). The block's own figures, in the hand-off record, stand for them.
 - In release 1.0, the bound on reads past the file rests on the fetch logic and was not measured in simulation.
-- Timed on its own delivered maximum-RC SPEF with its own constraints, release 1.1 (eco-10) misses setup at the slow corner by 0.072 ns on five endpoints of lanes 0 and 2 (release 1.0: +0.037 ns). Sign-off finds the same path met (so-13: +0.317 ns) on its own extraction with revision 0.1.3 of the cell views; corr-1 traced such a difference to those two settings on rt-10 and eco-7, and was not run again on eco-10. The chip's timing must allow for the miss, or a later ECO with leave to size release gates must raise the margin (Release 1.1 ECO runs, eco-14).
+- Timed on its own delivered maximum-RC SPEF with its own constraints, release 1.1 as eco-10 and eco-15 missed setup at the slow corner by 0.072 ns on five endpoints of lanes 0 and 2, because repair had put release loads behind new buffers; the ECO stage's closing step moves them back, and eco-16's delivered views meet setup by +0.027 ns (release 1.0: +0.037 ns). Sign-off found eco-10's path met (so-13: +0.317 ns) on its own extraction with revision 0.1.3 of the cell views; corr-1 traced such a difference to those two settings on rt-10 and eco-7.

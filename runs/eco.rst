@@ -189,7 +189,7 @@ round  change                                                    setup, slow (ns
 3      no path under +0.02 ns                                    +0.027            0.00        -
 =====  ========================================================  ================  ==========  ===========
 
-Round 1 made lane 0's path worse, as the eco-14 bypass trial had, because ``_193684_`` then drives its release loads again beside the buf_8 that repair had put behind ``_193685_`` (an o21ai_1 edge of 0.61 ns). Round 2 moved that gate's release load back as well and sized the buffer down, and every path met. After the step the stage's own timing reads +0.0271 ns setup at slow (core_clk) and +0.0579 ns hold at fast (ctl_clk; core_clk +0.0817 ns), with no routing or antenna violation and no release cell away from its place; the stage's gate passes slack, unconstrained, macros, supply, wiring, drc and antenna with nothing pending, so its row in signoff/pending is gone. The step moved 9 loads and sized 3 new buffers down; it added no cell and removed none. eco-16's DEF has sha256 86a90b3c....
+Round 1 made lane 0's path worse, as the eco-14 bypass trial had, because ``_193684_`` then drives its release loads again beside the buf_8 that repair had put behind ``_193685_`` (an o21ai_1 edge of 0.61 ns). Round 2 moved that gate's release load back as well and sized the buffer down, and every path met. After the step the stage's own timing reads +0.0271 ns setup at slow (core_clk) and +0.0579 ns hold at fast (ctl_clk; core_clk +0.0817 ns), with no routing or antenna violation and no release cell away from its place; the stage's gate passes slack, unconstrained, macros, supply, wiring, drc and antenna with nothing pending, so its row in signoff/pending is gone. The step moved 9 loads and sized 3 new buffers down; it added no cell and removed none. eco-16's DEF has sha256 86a90b3c.... The project's equivalence proof in strict mode, register by register, finds eco-16's routed netlist equal to eco-15's (tools/ log excerpts), and so-15 proved eco-15's equal to the patched RTL in two steps. Its hand-off views meet setup and hold in both modes at both corners (runs/handoff.rst).
 
 Trials on the way (eco-16 trials)
 ---------------------------------
