@@ -393,6 +393,25 @@ so-17: release 1.0 at commit a55f432
 
 Its figures equal so-6's and so-10's: setup +0.401 ns at slow, hold +0.077 ns at fast, 146.02 mW, 190,040 cells after synthesis, 64 cycles a block. The rtl check again rests 2,694 of 83,913 compare points on random cycles. The own checks passed: floorplan and scan targets, the cell list, clocks, hold buffers, the four-state reset check, the scan shift and the two-step equivalence proof (both steps equivalent). Each own check then failed on its bad input as it must, eleven expected failures. This is release 1.0's run at release 1.1's run commit that so-14 and so-16 did not complete.
 
+so-18: release 1.1 with the closing step, in the working copy
+=============================================================
+
+``signoff run signoff/pjd_eco.toml -j 5 --out build/signoff_w16`` in the working copy on eco-16 (runs/eco.rst), with nothing else of its size running. It is not a release run: the build folder was not emptied, release 1.0's database came from so-17's build (DEF equal to rt-10's), the ECO stage ran by hand in the working copy with the committed edits, and the run gave no ``--record``. It took 1 h 29 min, with at most 22.2 GB held by the command. Verdict and excerpts:
+
+::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  lvs          11 of 11 items passed, 2307 s
+  PASS  drc          3 of 3 items passed
+  PASS  rtl          7 of 7 items passed, 4634 s
+  OPEN  equiv        5 of 6 items passed, 5299 s
+        error registers: 64 of 27153 registers' next states are undecided: u_lane_gen[0].u_lane.done_q, ...
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF OPEN pjd_eco (not signed off): 30 passed; open: equiv; not applicable: rebuilt, levels, faults
+
+Figures: setup +0.349 ns at slow, hold +0.076 ns at fast, 146.71 mW, static drop 0.076% on VDD and 0.088% on VSS; goals: 3,370 cells added (at most 4,928), 192 removed (192), none resized or moved, 5,245 nets rerouted (7,204); coverage 95.6% lines and 95.3% branches; mutants 28 of 30 and 17 of 20. The rtl check rests 2,672 of 84,153 compare points on random cycles. equiv left 64 registers undecided where so-15 left 83 on eco-15, the same kinds of register. The own checks of ``make signoff`` were not run on eco-16 beyond the project's equivalence proof of its routed netlist against eco-15's (equivalent, register by register) and the hand-off checks (runs/handoff.rst).
+
 CI at commit cfcb8e5
 ====================
 
