@@ -438,3 +438,69 @@ A first start at commit a699f09 was stopped after two minutes, because the locke
   ci: every step passed
 
 The longest path is now the flow to release 1.0's last stage (1,222 s), the ECO's edits applied (48 s) and the ECO's early sign-off with four jobs (347 s). The ECO's routed DEF that CI built equals so-15's byte for byte (sha256 72635d96...). ``make eco-edits-fault`` in the same build, which changes one hash of a copy of the committed inputs, stopped the stage with ``the edits in build/eco/checks/faults/edits/copy were derived from other inputs`` as it must. The time on an idle machine was not measured.
+
+CI at commit c926e53
+====================
+
+``.ci/run`` from a fresh clone at commit c926e53 (the ECO stage with its closing step), with an empty environment (``env -i`` with only PATH) and no home folder, passed in 17 min 22 s (1,042 s, the wall-clock line 1,037 s), with nothing else running on the machine. A first start with the system's own Python on PATH stopped after 4 s, at the Python packages, because that interpreter is externally managed; the run that passed had the same PATH as the earlier CI runs. Its ECO stage ran the closing step (9 loads moved in two rounds, 0 release cells away from their places) and wrote a DEF equal to eco-16's (sha256 86a90b3c...). Steps, from the CI's own times file:
+
+::
+
+  ECO sources                               0 s  passed  started at 0 s
+  flow lib                                  2 s  passed  started at 0 s
+  cell-list check on bad inputs             1 s  passed  started at 2 s
+  model tests                              12 s  passed  started at 0 s
+  flow synth                               33 s  passed  started at 2 s
+  x check                                   2 s  passed  started at 35 s
+  x check on an open reset                  3 s  passed  started at 35 s
+  flow floorplan                            3 s  passed  started at 35 s
+  ECO synthesis                            41 s  passed  started at 35 s
+  flow place                               44 s  passed  started at 38 s
+  floorplan check                          14 s  passed  started at 82 s
+  equivalence of the placed netlist       120 s  passed  started at 82 s
+  flow cts                                169 s  passed  started at 82 s
+  sign-off early on the placed DEF        309 s  passed  started at 82 s
+  flow route                              205 s  passed  started at 251 s
+  netlists of the layout                    2 s  passed  started at 456 s
+  cell-list check of the layout             3 s  passed  started at 456 s
+  equivalence of the last netlist          12 s  passed  started at 458 s
+  scan shift                               15 s  passed  started at 458 s
+  scan shift on a broken link              17 s  passed  started at 458 s
+  equivalence on a swapped gate            23 s  passed  started at 458 s
+  flow finish                              24 s  passed  started at 458 s
+  flow eco                                 40 s  passed  started at 482 s
+  ECO edits                                26 s  passed  started at 522 s
+  ECO stage                               151 s  passed  started at 548 s
+  sign-off early on the ECO's DEF         208 s  passed  started at 548 s
+  sign-off front end                     1020 s  passed  started at 0 s
+  ECO sign-off front end                 1037 s  passed  started at 0 s
+  ECO sources                               0 s  passed  started at 0 s
+  flow lib                                  2 s  passed  started at 0 s
+  cell-list check on bad inputs             1 s  passed  started at 2 s
+  model tests                              12 s  passed  started at 0 s
+  flow synth                               33 s  passed  started at 2 s
+  x check                                   2 s  passed  started at 35 s
+  x check on an open reset                  3 s  passed  started at 35 s
+  flow floorplan                            3 s  passed  started at 35 s
+  ECO synthesis                            41 s  passed  started at 35 s
+  flow place                               44 s  passed  started at 38 s
+  floorplan check                          14 s  passed  started at 82 s
+  equivalence of the placed netlist       120 s  passed  started at 82 s
+  flow cts                                169 s  passed  started at 82 s
+  sign-off early on the placed DEF        309 s  passed  started at 82 s
+  flow route                              205 s  passed  started at 251 s
+  netlists of the layout                    2 s  passed  started at 456 s
+  cell-list check of the layout             3 s  passed  started at 456 s
+  equivalence of the last netlist          12 s  passed  started at 458 s
+  scan shift                               15 s  passed  started at 458 s
+  scan shift on a broken link              17 s  passed  started at 458 s
+  equivalence on a swapped gate            23 s  passed  started at 458 s
+  flow finish                              24 s  passed  started at 458 s
+  flow eco                                 40 s  passed  started at 482 s
+  ECO edits                                26 s  passed  started at 522 s
+  ECO stage                               151 s  passed  started at 548 s
+  sign-off early on the ECO's DEF         208 s  passed  started at 548 s
+  sign-off front end                     1020 s  passed  started at 0 s
+  ECO sign-off front end                 1037 s  passed  started at 0 s
+  wall clock                             1037 s  passed
+
