@@ -233,12 +233,12 @@ Findings of release 1.1's sign-off runs on the ECO stage itself, with the fix th
      - The ECO's cone comparison judged each register input on 2,048 random patterns and kept the release's synthesis of every input that agreed on them. Sign-off's equivalence check then left 64 of those inputs undecided at its conflict limit (``done_q``, ``err_q``, ``halted_q``, ``phase_q[1:0]``, ``rest_q[5:1]`` and ``tail_q[6:1]`` of every lane, so-7 and so-8), because the two syntheses map the decoder's loop differently and no proof pairs them.
      - serious
      - Every register input is now classified by SAT sweeping of both syntheses and the layout, with a limit of 10,000 conflicts a node, a fifth of sign-off's, and a copied cone stops at nets that the sweep proves equal to a layout net. The sweep leaves the same decoder inputs undecided (65, with lane 2's ``tail_q[0]``). Rebuilt from the patched synthesis they missed setup at the slow corner by 2.25 and 3.91 ns (eco-8, eco-9), so they keep the release's logic and the sign-off item stays open with a 'tool:' reason.
-     - ECO cone report, ECO runs eco-8 to eco-12, release runs so-13 and so-15 (99 and 83 undecided)
+     - ECO cone report, ECO runs eco-8 to eco-12, release runs so-13, so-15 and so-21 (99, 83 and 83 undecided; so-18 and so-20 left 64 on so-21's layout)
    * - G2
      - The ECO stage timed and repaired both corners on one nominal extraction, while sign-off and the delivered views time the slow corner at maximum RC and the fast one at minimum RC. Release 1.1 then missed setup at slow on its delivered SPEF by 0.172 ns (eco-7).
      - serious
      - Each corner is timed and repaired on its own extraction, made as the hand-off makes it. The miss fell to 0.072 ns on five lane endpoints (eco-10), whose paths share a release gate that the ECO may not size; two closing trials on the routed database did not lower it (eco-14). Its cause was release loads that repair had put behind new buffers; the stage's closing step moves them back and sizes those buffers down, and the delivered views meet setup by +0.027 ns (eco-16). A clean make signoff of eco-16 has not run yet.
-     - ECO runs eco-7c to eco-16, hand-off timing checks of eco-10 and eco-16
+     - ECO runs eco-7c to eco-16, hand-off timing checks of eco-10 and eco-16, the latter also on release run so-21's database
    * - G3
      - The ECO stage gives its repair cells a prefix so that the frozen check can tell them from the release's, and gave it to lane 0's new decoder register ``extra_q[0]`` as well. The second step of the ECO's equivalence proof, which pairs registers by name, then found that register without a partner and gave no answer (so-13), and sign-off's equiv listed it as only in the synthesized netlist.
      - moderate

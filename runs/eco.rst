@@ -262,6 +262,6 @@ nets rerouted                          -                  5,239
 
 Own checks of so-13 on eco-10 passed but the second step of the ECO's equivalence proof, which found lane 0's new ``extra_q[0]`` register without a partner, because the stage had given it the repair cells' prefix (runs/signoff_runs.rst, so-13). The stage keeps its name since commit b331deb; eco-15, the stage run again with that change in the working copy, equals eco-10 but for that name and has 2,644 repair cells, and its routed netlist passes the second step. so-15 ran sign-off and every own check on eco-15 from a fresh clone: SIGNOFF OPEN with equiv open (83 registers undecided), the same figures as so-13, and both steps of the ECO's proof equivalent. Hand-off views of eco-10 were built and checked (runs/handoff.rst); those of eco-15 were not built.
 
-eco-16 is eco-15 with the closing step, the database that the current ECO stage builds. Its delivered views meet setup (+0.0273 ns at slow) and hold (+0.0561 ns at fast) in both modes (runs/handoff.rst), and sign-off on it in the working copy gave SIGNOFF OPEN with equiv alone open, 64 registers undecided, setup +0.349 ns and hold +0.076 ns (so-18, runs/signoff_runs.rst). A clean ``make signoff`` and ``make signoff-1.0`` at the commit that holds the closing step have not run.
+eco-16 is eco-15 with the closing step, the database that the current ECO stage builds, and release 1.1's database. The clean ``make signoff`` of commit 3481dba rebuilt it byte for byte (DEF sha256 86a90b3c..., so-21). Sign-off gave SIGNOFF OPEN with equiv alone open (83 registers undecided), setup +0.349 ns at slow and hold +0.076 ns at fast, and every own check passed, both steps of the ECO's proof equivalent, and failed on its bad input (runs/signoff_runs.rst, so-21). Its delivered views, written and checked on so-21's database, meet setup (+0.0273 ns at slow) and hold (+0.0561 ns at fast) in both modes (runs/handoff.rst). ``make signoff-1.0 SIGNOFF_RELEASE=1`` at the same commit passed (so-19).
 
-What stays open: sign-off's equiv leaves unchanged decoder registers undecided between the layout and the resynthesized netlist (99 in so-13, 83 in so-15, 64 in so-18; signoff/pending, a 'tool:' row), so release 1.1 is not signed off at the release bars. ``make eco-bench-verilator`` and ``make eco-bench-lint`` build and lint the patched bench.
+What stays open: sign-off's equiv leaves unchanged decoder registers undecided between the layout and the resynthesized netlist (99 in so-13, 83 in so-15; on eco-16 64 in so-18 and so-20 and 83 in so-21; signoff/pending, a 'tool:' row), so release 1.1 is not signed off at the release bars. ``make eco-bench-verilator`` and ``make eco-bench-lint`` build and lint the patched bench.

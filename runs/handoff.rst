@@ -275,7 +275,9 @@ shift  slow    +23.5596    +0.2088    0
 shift  fast    +26.1770    +0.0561    0
 =====  ======  ==========  =========  =================
 
-Setup and hold are met in both modes at both corners on the delivered views, which is what a chip-level timing run on them should reproduce. eco-16 has not yet been rebuilt by a clean ``make signoff``.
+Setup and hold are met in both modes at both corners on the delivered views, which is what a chip-level timing run on them should reproduce.
+
+The clean ``make signoff`` of commit 3481dba (so-21) rebuilt eco-16 byte for byte, and the three targets, run with the same variables in that clone on its database, ended with status 0 (85 s, 207 s and 225 s) and gave the same figures: the table above, the abstract with 0 checks failed, 221,792 nets at 2,219.449 pF and 1,743.853 pF, the model within 0.0199 ns and 0.0131 ns, and the six bad inputs failing for their own reasons. These are release 1.1's delivered views.
 
 Timing correlation (corr-1)
 ===========================

@@ -14,7 +14,7 @@ pjd,synth_cells,190037
 pjd,timed_endpoints,136450
 pjd,wire_length_um,1.20528e+07
 pjd_eco,bench_block_cycles,64
-pjd_eco,cell_area_um2,3.66364e+06
+pjd_eco,cell_area_um2,3.66361e+06
 pjd_eco,core_area_um2,6.90797e+06
 pjd_eco,die_area_um2,6.94884e+06
 pjd_eco,excepted_endpoints,8
@@ -23,7 +23,7 @@ pjd_eco,hold_slack_ns,0.076308
 pjd_eco,max_delays_ns,8
 pjd_eco,period_ns,8
 pjd_eco,power_mw,146.711
-pjd_eco,setup_slack_ns,0.316718
+pjd_eco,setup_slack_ns,0.348866
 pjd_eco,synth_cells,189914
 pjd_eco,timed_endpoints,136850
 pjd_eco,wire_length_um,1.24392e+07
