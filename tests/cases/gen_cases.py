@@ -461,6 +461,113 @@ def case_stuffed_far():
     raise RuntimeError("no checkpoint before a far stuffed byte found")
 
 
+def nine_scan_script():
+    S = enc.Scan
+    return [
+        S((0, 1, 2)),
+        S((0,), 1, 20),
+        S((0,), 21, 42),
+        S((0,), 43, 63),
+        S((1,), 1, 30),
+        S((1,), 31, 63),
+        S((2,), 1, 30),
+        S((2,), 31, 50),
+        S((2,), 51, 63),
+    ]
+
+
+def case_ckpt_midbyte():
+    # one sparse block a row, so EOB runs cross rows. a scan of a later pass, which restarts at every
+    # row, must start a row inside a run in mid-byte and decode a symbol in a later row
+    frame = enc.Frame(8, 40, False)
+    qtables = {0: [2] * 64, 1: [2] * 64}
+    rng = np.random.default_rng(50)
+    coefs = [np.zeros((5, 1, 64), dtype=np.int64) for _ in range(3)]
+    for c in range(3):
+        coefs[c][..., 0] = rng.integers(-100, 100, (5, 1))
+        live = rng.random((5, 1, 1)) < 0.45
+        coefs[c][..., 1:] = rng.integers(-6, 7, (5, 1, 63)) * (rng.random((5, 1, 63)) < 0.15) * live
+    data = enc.encode(frame, coefs, qtables, nine_scan_script())
+    result = model.decode(data)
+    found = False
+    for scan in result.scans[N_LANES:]:
+        c = scan.comps[0]
+        for row in range(1, frame.mcu_rows - 1):
+            _, bit_ofs, _, run = scan.checkpoints[row]
+            later = any(scan.symbols.get((c, 0, by), 0) for by in range(row + 1, frame.mcu_rows))
+            found |= bool(bit_ofs and run and later)
+    assert found
+    return Case("ckpt_midbyte", data, note="9 scans in three passes, one block a row, a later pass restarting "
+                                           "mid-byte inside an EOB run")
+
+
+def zero_first_tables(frame, coefs, script):
+    # symbol 0 (DC category 0, EOB0) takes the shortest code of every table, so zero bits decode as empty blocks
+    for scan in script:
+        freq = {}
+        for kind, key, value in enc.ScanCoder(frame, coefs, scan).run():
+            if kind == "sym":
+                counts = freq.setdefault(key, {})
+                counts[value] = counts.get(value, 0) + 1
+        for key, counts in freq.items():
+            counts.setdefault(0, 1)
+            lengths = enc.optimal_lengths(counts)
+            shortest = min(lengths, key=lambda symbol: (lengths[symbol], symbol))
+            lengths[0], lengths[shortest] = lengths[shortest], lengths[0]
+            scan.fixed[key] = enc.table_from_lengths(lengths)
+
+
+def scan_spans(data):
+    # first and end byte of every scan's entropy-coded data
+    spans = []
+    pos = 2
+    while data[pos + 1] != 0xD9:
+        code = data[pos + 1]
+        pos += 2 + int.from_bytes(data[pos + 2:pos + 4], "big")
+        if code == 0xDA:
+            start = pos
+            while data[pos] != 0xFF or data[pos + 1] == 0x00:
+                pos += 1
+            spans.append((start, pos))
+    return spans
+
+
+def cut_stream(data, index):
+    # keep the first third of a scan's data, a stuffed pair whole, so the next marker comes early
+    start, end = scan_spans(data)[index]
+    cut = start + (end - start) // 3
+    if data[cut - 1] == 0xFF:
+        cut -= 1
+    return data[:cut] + data[end:]
+
+
+def cut_case(name, width, height, script, index, command, second=None, note=""):
+    # the rows from the window on (the last row without a window) must decode past the cut
+    frame, coefs, qtables = own_image(width, height, False, 85, seed=60)
+    zero_first_tables(frame, coefs, script)
+    data = cut_stream(enc.encode(frame, coefs, qtables, script), index)
+    result = model.decode(data)
+    assert result.error == 0, result.detail
+    scan = script[index]
+    first = second[1] if second else frame.mcu_rows - 1
+    plane = result.image.coefs[scan.comps[0]]
+    assert not any(any(block[scan.ss:scan.se + 1]) for row in plane[first:] for block in row)
+    return Case(name, data, command=command, second=second, note=note)
+
+
+def cut_cases():
+    S = enc.Scan
+    six = simple_script()[:3] + [S((2,), 1, 20), S((2,), 21, 40), S((2,), 41, 63)]
+    return [
+        cut_case("cut_middle", 48, 64, simple_script(), 1, model.INDEX, second=(model.DECODE, 4, 1),
+                 note="Y AC scan cut to a third, INDEX then DECODE of MCU row 4 past the cut"),
+        cut_case("cut_last", 128, 64, simple_script(), 3, model.INDEX, second=(model.DECODE, 7, 1),
+                 note="last scan (Cr AC) cut to a third before EOI, INDEX then DECODE of the last MCU row"),
+        cut_case("cut_passes", 32, 32, six, 5, model.INDEX | model.DECODE,
+                 note="6 scans in two passes, the last (Cr 41 to 63) cut to a third before EOI"),
+    ]
+
+
 def case_window():
     rgb = synthetic_rgb(48, 64, seed=23)
     return Case("window", pillow_jpeg(rgb, 80, 2), command=model.INDEX, second=(model.DECODE, 1, 2),
@@ -532,8 +639,9 @@ def all_cases():
         case_default_420(), case_default_444(), case_workload(), case_scans16(), case_wide1024(),
         case_narrow48(), case_refine93(), case_odd_pad(), case_eobrun_rows(), case_stuffed_ckpt(),
         case_window(), case_huff176(), case_dqt_redef(), case_dc_walk(), case_refine_al(), case_stuffed_far(),
+        case_ckpt_midbyte(),
     ]
-    return cases + corrupt_cases() + last_beat_cases()
+    return cases + cut_cases() + corrupt_cases() + last_beat_cases()
 
 
 def run_case(case):
