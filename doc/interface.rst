@@ -28,14 +28,14 @@ The AXI4 masters carry no ID, size, burst, cache, protection, lock, QoS, region 
 Reads
 =====
 
-The read master reads only inside the file. No AR request covers a beat past the last beat of the file, the 8-byte beat that holds byte ``SRC_ADDR + SRC_LEN - 1``, and a burst that would cross it is shortened to end on it. The bytes of that beat after the last byte are read but never decoded. Inside the file the order and number of reads is free: a lane prefetches up to eight beats past the end of its scan's data, and a restart reads its stretch of the file again. Every burst holds 1 to 8 beats and never crosses a 4 KB boundary. A read response other than OKAY ends the command with RDERR where the beat is used: by the header unit, or by a lane up to its scan's end marker. A lane drops the beats that it prefetched past that marker, error or not.
+The read master reads only inside the file. No AR request covers a beat past the last beat of the file, the 8-byte beat that holds byte ``SRC_ADDR + SRC_LEN - 1``, and a burst that would cross it is shortened to end on it. The bytes of that beat after the last byte are read but never decoded. Inside the file the order and number of reads is free: a lane prefetches up to eight beats past the end of its scan's data, and a restart reads its stretch of the file again. Every burst holds 1 to 8 beats and never crosses a 4 KB boundary. A read response other than OKAY ends the command with RDERR where the beat is used: by the header unit, or by a lane up to its scan's end marker. A lane drops the beats that it prefetched past that marker, error or not. The header unit reads in bursts and can take beats past EOI inside SRC_LEN, and the outcome of an error response on such a beat is free: depending on when it arrives, it ends the command with RDERR or is dropped.
 
 In release 1.0 only the header unit keeps to the file. Its lanes read up to eight beats past the beat that holds their scan's end marker, which for the last scan lies past the file (the integration notes' Errata).
 
 Registers
 =========
 
-All registers are 32 bits at 4-byte aligned addresses. Write strobes are ignored (every byte is written). An address not listed reads 0 and returns SLVERR, and a write to it is ignored with SLVERR.
+All registers are 32 bits at 4-byte aligned addresses. Write strobes are ignored (every byte is written). An address not listed reads 0 and returns SLVERR, and a write to it is ignored with SLVERR. An address whose bits 1:0 are not zero is not listed. A write to ID, STATUS or INFO is ignored and returns OKAY. Bits outside the listed fields read 0, and writes to them are ignored.
 
 =======  ===========  ======  ==============================================================
 offset   name         access  fields
@@ -43,7 +43,7 @@ offset   name         access  fields
 0x00     ID           RO      0x504A4401
 0x04     CMD          WO      bit 0 INDEX, bit 1 DECODE; a write with either bit set is a START. Reads 0
 0x08     STATUS       RO      bit 0 BUSY, bit 1 CORE_RESET, bit 2 INDEXED, bits 11:8 ERROR of the last command
-0x0C     IRQ_STATUS   RW1C    bit 0 DONE, bit 1 ERROR
+0x0C     IRQ_STATUS   RW1C    bit 0 DONE, set by the frame-end event, bit 1 ERROR, set by the error event
 0x10     IRQ_ENABLE   RW      bit 0 DONE, bit 1 ERROR
 0x14     SRC_ADDR     RW      byte address of the file, bits 2:0 read as 0
 0x18     SRC_LEN      RW      file length in bytes, bits 22:0
@@ -65,7 +65,7 @@ case                                                outcome
 START while BUSY                                    SLVERR, ignored; the running command is not disturbed
 START while CORE_RESET                              SLVERR, nothing starts
 CMD write with neither bit set                      OKAY, nothing starts
-write to SRC_*, *_BASE or WINDOW while BUSY         OKAY, the register changes; the running command keeps the values latched at its START
+write to SRC\_\*, \*_BASE or WINDOW while BUSY      OKAY, the register changes; the running command keeps the values latched at its START
 IRQ_STATUS clear in the cycle of a new event        the event wins, its bit stays set
 read and write of the slave in the same cycle       both are served; the order between them is free
 two lanes requesting the read master together       urgent first, then the header unit, then round robin from the lane after the last granted
@@ -76,4 +76,4 @@ The header unit reads the file only between a START and the first lane load of t
 
 Every RW register resets to 0 with ctl_rst_n. STATUS and INFO reflect the core: a reset of ctl alone leaves STATUS.INDEXED and INFO as they were, and STATUS.BUSY stays set while a command that started before the reset runs to its end. A reset of core alone clears BUSY and INDEXED, and raises no event.
 
-STATUS.BUSY rises in the ctl cycle after the START is accepted and falls when the command's end event is seen. STATUS.ERROR is cleared by a START and set at the error event. STATUS.INDEXED is set at the end of an INDEX without error, and cleared by a START with INDEX, by any error and by a core reset.
+STATUS.BUSY rises in the ctl cycle after the START is accepted and falls when the command's end event is seen. STATUS.ERROR is cleared by a START and set at the error event. STATUS.INDEXED is set at the end of an INDEX without error, and cleared by a START with INDEX, by any error and by a core reset. It is read from the core, so it can change before BUSY falls and before the end event is seen. It is set up to a few cycles before BUSY falls at the end of an INDEX, and cleared as soon as an error is found, before the error event.

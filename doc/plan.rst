@@ -7,7 +7,7 @@ Cuesta-PJD decodes a progressive, Huffman-coded JPEG held in DRAM into three pla
 Accepted images
 ===============
 
-The block accepts a progressive Huffman JPEG (SOF2) with 8-bit samples and exactly three components, sampled 4:2:0 (Y 2x2, Cb and Cr 1x1) or 4:4:4 (all 1x1). Width is 1 to 1,024 pixels and height 1 to 2,048 lines. There are at most 16 scans. DRI with a zero interval is accepted and ignored. APPn, COM and other marker segments that carry no image data (DNL, DHP, EXP, JPGn), fill bytes before a marker and stray markers outside a scan are skipped. Everything else that the accepted format excludes is rejected with an error code (see Errors).
+The block accepts a progressive Huffman JPEG (SOF2) with 8-bit samples and exactly three components, sampled 4:2:0 (Y 2x2, Cb and Cr 1x1) or 4:4:4 (all 1x1). Width is 1 to 1,024 pixels and height 1 to 2,048 lines. There are at most 16 scans. DRI with a zero interval is accepted and ignored. APPn and COM segments and fill bytes before a marker are skipped. A DNL, DHP, EXP or JPGn segment and a TEM marker end the command with FRAME, and an RSTn marker outside a scan ends it with RESTART. Everything else that the accepted format excludes is rejected with an error code (see Errors). The order of scans is not checked, so an AC scan that comes before its component's DC scan, which ITU-T T.81 does not allow, is decoded as given.
 
 The DHT definition in force at an SOS applies to that scan. A DC table holds up to 16 values and an AC table up to 176 values, because a progressive AC table can hold the 160 run and size values, EOB0 to EOB14 and ZRL. The DQT definition in force when a component first appears in an SOS applies to that component for the whole image, so a table slot that is redefined later does not change it.
 
@@ -30,9 +30,9 @@ Block (bx, by) of component c is written as 64 bytes at ``BASE[c] + (by * tile_c
 Commands
 ========
 
-INDEX parses the headers and sweeps the whole image, storing a checkpoint for every scan at the start of every one of its block rows. It writes nothing. DECODE reconstructs the MCU rows ``FIRST`` to ``FIRST+COUNT-1`` from the checkpoints of the last INDEX and writes all their blocks, every component. INDEX and DECODE given together sweep once and write every block, and the window is then not used. A DECODE alone needs a completed INDEX of the same file (STATUS.INDEXED), or it ends with error NOINDEX.
+INDEX parses the headers and sweeps the whole image, storing a checkpoint for every scan at the start of every one of its block rows. It writes nothing. DECODE reconstructs the MCU rows ``FIRST`` to ``FIRST+COUNT-1`` from the checkpoints of the last INDEX and writes all their blocks, every component. INDEX and DECODE given together sweep once, write every block and store the checkpoints, as an INDEX does, and the window is then not used. A DECODE alone needs a completed INDEX of the same file (STATUS.INDEXED), or it ends with error NOINDEX.
 
-A command ends with the frame-end event once the write response of its last block has returned (after the sweep for INDEX alone), or with an error event. Both set bits of IRQ_STATUS.
+A command ends with the frame-end event once the write response of its last block has returned (after the sweep for INDEX alone), or with an error event. The frame-end event sets IRQ_STATUS.DONE, and the error event sets IRQ_STATUS.ERROR.
 
 Data flow
 =========
@@ -61,7 +61,7 @@ Coefficient decoding
 
 Decoding follows ITU-T T.81, Annex G, as libjpeg implements it. A symbol and its extra bits take exactly two cycles in a lane (the bit-pointer loop), and a DC refinement bit takes one. An AC refinement symbol takes, in the same two cycles, its sign bit and one correction bit for every coefficient with nonzero history that it passes, and the end-of-band correction bits of an EOB run's first block. The bit window therefore holds at least 93 bits (a 16-bit code, 14 EOB-run bits and 63 correction bits). The position and the count of history coefficients for each run value 0 to 15 and for the end of band are computed from the history mask in parallel with the code lookup, and selected by the decoded run. A lane that decodes 32 symbols in a tile takes exactly 64 cycles from one step to the next, because the hand-off overlaps the last symbol.
 
-Values are held modulo 2^12: coefficients, and DC predictors as 12-bit two's complement. An EOB run counts up to 32,767, and the part of a run that reaches past the scan's last block is dropped. A code that matches no table entry within 16 bits is error HUFF. Past a marker inside entropy-coded data the bit reader supplies zero bits.
+Values are held modulo 2^12: coefficients, and DC predictors as 12-bit two's complement. An EOB run counts up to 32,767, and the part of a run that reaches past the scan's last block is dropped. A code that matches no table entry within 16 bits is error HUFF. Past a marker inside entropy-coded data the bit reader supplies zero bits. A symbol whose run passes the end of the scan's band can come only from corrupt data, for example zero bits past a marker with a table whose all-zero code is such a symbol. Its outcome is free, and the command still ends.
 
 Interleaved DC scans
 --------------------
@@ -83,7 +83,7 @@ bits     field          meaning
 35:0     state          DC scan: predictors of components 0, 1, 2 (12 bits each, component 0 in 11:0); AC scan: EOB run in 14:0
 =======  =============  ===========================================
 
-During INDEX, a lane saves the checkpoint of row r+1 when it has finished the last block of row r of its scan. A lane loads the checkpoint of row r when it must decode row r and its stream is not at the start of that row: at the start of a DECODE window, in every pass but the first when P is more than 1, and for the repeated MCU rows of an interleaved DC scan.
+During INDEX, a lane saves the checkpoint of row r+1 when it has finished the last block of row r of its scan. A lane loads the checkpoint of row r when it must decode row r and its stream is not at the start of that row: at the start of a DECODE window, at every row when P is more than 1 (the lane carries another scan in each pass), and for the repeated MCU rows of an interleaved DC scan. The zero bits that a lane reads past a marker do not move its position, so a checkpoint saved there names the byte where the scan's data ended, and a lane restarted from it reads the marker and the same zero bits.
 
 Row buffer
 ----------
@@ -130,21 +130,21 @@ The first error of a command is kept in STATUS.ERROR, the command stops, and the
 code  name      cause
 ====  ========  ================================================================
 1     NO_SOI    the file does not start with FFD8
-2     FRAME     SOF other than SOF2 or SOF9 to SOF11, precision not 8, not three components, other sampling, width or height zero or too large, Tq above 3, a second SOF
-3     SCANS     more than 16 scans
+2     FRAME     SOF other than SOF2 or SOF9 to SOF11, precision not 8, not three components, other sampling, width or height zero or too large, Tq above 3, a second SOF, an SOF whose length is not 17, a DRI whose length is not 4, a segment length below 2, an SOS before the SOF, a DNL, DHP, EXP, JPGn or TEM marker, any other marker that is not accepted (a second SOI, FFC8, a reserved marker with a length)
+3     SCANS     no scan, or more than 16 scans
 4     RESTART   DRI with a nonzero interval
 5     ARITH     SOF9 to SOF11, or DAC
-6     HUFF      a code that matches no entry, a table with too many values, a scan that selects an undefined table
+6     HUFF      a code that matches no entry, a table with too many values, a scan that selects an undefined table, a table that a scan uses with over-subscribed code lengths or a DC value above 15
 7     TRUNC     SRC_LEN reached before EOI, or a segment that runs past SRC_LEN
 8     RDERR     a read response other than OKAY
 9     WRERR     a write response other than OKAY
 10    NOINDEX   DECODE alone without a completed INDEX
-11    SCAN      SOS with Ss above Se, Se above 63, a DC scan with Se not 0, an AC scan of more than one component, a component not in the frame, no DQT for a component at its first SOS, Ah or Al above 13
+11    SCAN      SOS with Ns 0 or above 3, a length other than 6 + 2 Ns, Ss above Se, Se above 63, a DC scan with Se not 0, an AC scan of more than one component, a component not in the frame, no DQT for a component at its first SOS, Ah or Al above 13
 12    WINDOW    COUNT zero, or FIRST+COUNT above mcu_rows
-13    SIZE      SRC_LEN zero or above 4 MiB, or more checkpoint rows than a slot holds
+13    SIZE      SRC_LEN zero or above 4 MiB, or more Y tile rows than 1 + (512 >> ceil(log2 P)) with P passes
 ====  ========  ================================================================
 
-Some cases fall under these codes as follows. A DQT with Tq above 3 or Pq above 1 is FRAME, and 16-bit DQT entries are accepted. A DHT with Tc above 1 or Th above 3, over-subscribed code lengths or a DC value above 15 is HUFF, and a table that runs past its segment is TRUNC. An SOS that repeats a component, lists components out of frame order or comes before the SOF is SCAN. EOI without an SOF is FRAME. Al is not checked against Ah. For a DECODE alone, NOINDEX is checked before WINDOW.
+Some cases fall under these codes as follows. A DQT with Tq above 3 or Pq above 1 is FRAME, and so is a DQT table that runs past its segment. 16-bit DQT entries are accepted. A DHT with Tc above 1, Th above 3 or too many values is HUFF wherever it stands, and so is a DHT table whose counts or values run past its segment. Over-subscribed code lengths and a DC value above 15 are checked when a lane loads the table, so they are HUFF only when a scan uses that table, and a faulty table that no scan uses is accepted. TRUNC is kept for SRC_LEN. An SOS that repeats a component or lists components out of frame order is SCAN. EOI without an SOF is FRAME. The checkpoint of row 0 is not stored, so SIZE counts the Y plane's tile rows (``tile_rows`` of Y) against one more than a slot holds. At three or four passes a 4:4:4 image of up to 1,032 lines is therefore accepted, and a 4:2:0 image of 1,025 to 1,032 lines is SIZE. Al is not checked against Ah. For a DECODE alone, NOINDEX is checked before WINDOW.
 
 Units
 =====
@@ -239,7 +239,7 @@ The crossing follows these rules, so a reset of either domain alone creates no e
 - After its own reset, a side loads its reference copies from the incoming toggles before it detects events (one cycle).
 - Toggles and parameters that the other domain reads are cleared only on a clock edge, never asynchronously.
 
-A reset of ctl alone returns the registers and the interrupt to their reset values. A command in progress keeps the parameters it latched at its start and runs to its end. Its end event is not seen by ctl, since ctl's reference copy of the event toggle is loaded after the reset, and STATUS then shows it idle.
+A reset of ctl alone returns the registers and the interrupt to their reset values. A command in progress keeps the parameters it latched at its start and runs to its end. Its end event is not seen by ctl, since ctl's reference copy of the event toggle is loaded after the reset, and STATUS then shows it idle and STATUS.ERROR stays 0.
 
 A reset of core alone stops the engine and both masters, which drive no valid and no ready from the third core_clk edge after ``core_rst_n`` falls. STATUS.CORE_RESET reads 1 from then until the core has loaded its reference copies, and a START written meanwhile completes with SLVERR and starts nothing. STATUS.INDEXED is cleared. The integration resets the AXI segment with ``core_rst_n`` and the AXI4-Lite segment with ``ctl_rst_n``, and holds each reset low for at least eight cycles of its clock. No AXI4-Lite transfer is accepted while ctl is in reset.
 

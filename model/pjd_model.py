@@ -20,6 +20,8 @@ MAX_SRC_LEN = 4 << 20
 MAX_SCANS = 16
 MAX_WIDTH = 1024
 MAX_HEIGHT = 2048
+N_LANES = 4
+CKPT_ROWS = 512
 DC_TABLE_VALUES = 16
 AC_TABLE_VALUES = 176
 
@@ -114,6 +116,7 @@ class HuffTable:
         self.maxcode = [-1] * 17
         self.mincode = [0] * 17
         self.valptr = [0] * 17
+        self.fault = ""
         code = 0
         index = 0
         for length in range(1, 17):
@@ -124,8 +127,8 @@ class HuffTable:
                 code += n
                 index += n
                 self.maxcode[length] = code - 1
-            if code > (1 << length):
-                raise DecodeError(HUFF, "code lengths over-subscribed")
+            if code > (1 << length) and not self.fault:
+                self.fault = "code lengths over-subscribed"
             code <<= 1
 
     def lengths(self):
@@ -148,11 +151,13 @@ class BitReader:
         self.byte_pos = pos
         self.left = 0
         self.stuffed = False
+        self.end_stuffed = False
         self.at_marker = False
         self.past_end = False
         self.count = 0
 
     def _fill(self):
+        stuffed = self.stuffed
         self.left = 8
         self.byte = 0
         self.stuffed = False
@@ -168,6 +173,7 @@ class BitReader:
                 return
             if self.data[self.pos + 1] != 0x00:
                 self.at_marker = True
+                self.end_stuffed = stuffed
                 return
             self.byte_pos = self.pos
             self.byte = 0xFF
@@ -200,7 +206,10 @@ class BitReader:
         raise DecodeError(HUFF, f"no code matches at byte {self.byte_pos}")
 
     def position(self):
-        # right after a stuffed 0xFF the position is its 0x00 byte, with skip_zero set
+        # right after a stuffed 0xFF the position is its 0x00 byte, with skip_zero set; the zero
+        # bits past a marker leave the position where the data ended
+        if self.at_marker:
+            return (self.pos - 1, 0, 1) if self.end_stuffed else (self.pos, 0, 0)
         if self.left:
             return self.byte_pos, 8 - self.left, 0
         if self.stuffed:
@@ -301,10 +310,14 @@ class Parser:
             pos += 2
             if code == 0xD9:
                 break
-            if 0xD0 <= code <= 0xD7 or code in (0x01, 0xD8):
-                continue
+            if 0xD0 <= code <= 0xD7:
+                raise DecodeError(RESTART, f"RST{code - 0xD0} outside a scan")
+            if code in (0x01, 0xD8):
+                raise DecodeError(FRAME, f"marker FF{code:02X}")
             length = (self.byte(pos) << 8) | self.byte(pos + 1)
-            if length < 2 or pos + length > self.end:
+            if length < 2:
+                raise DecodeError(FRAME, f"segment FF{code:02X} at {pos - 2} of length {length}")
+            if pos + length > self.end:
                 raise DecodeError(TRUNC, f"segment FF{code:02X} at {pos - 2} runs past SRC_LEN")
             body = self.data[pos + 2:pos + length]
             segment_end = pos + length
@@ -320,14 +333,22 @@ class Parser:
                 self.dqt(body)
             elif code == 0xDD:
                 if len(body) != 2:
-                    raise DecodeError(RESTART, "DRI length")
+                    raise DecodeError(FRAME, "DRI length")
                 if (body[0] << 8) | body[1]:
                     raise DecodeError(RESTART, "nonzero restart interval")
             elif code == 0xDA:
                 segment_end = self.sos(body, segment_end)
+            elif not (0xE0 <= code <= 0xEF or code == 0xFE):
+                raise DecodeError(FRAME, f"marker FF{code:02X}")
             pos = segment_end
         if self.geometry is None:
             raise DecodeError(FRAME, "EOI without a frame")
+        if not self.scans:
+            raise DecodeError(SCANS, "no scan")
+        passes = -(-len(self.scans) // N_LANES)
+        rows = 1 + (CKPT_ROWS >> (passes - 1).bit_length())
+        if self.geometry.tile_rows[0] > rows:
+            raise DecodeError(SIZE, f"{self.geometry.tile_rows[0]} Y tile rows in {passes} passes")
 
     def frame(self, body):
         if self.geometry is not None:
@@ -370,7 +391,7 @@ class Parser:
             if precision > 1 or slot > 3:
                 raise DecodeError(FRAME, f"DQT Pq {precision} Tq {slot}")
             if pos + 1 + size > len(body):
-                raise DecodeError(TRUNC, "DQT table runs past its segment")
+                raise DecodeError(FRAME, "DQT table runs past its segment")
             raw = body[pos + 1:pos + 1 + size]
             if precision:
                 table = [(raw[2 * i] << 8) | raw[2 * i + 1] for i in range(64)]
@@ -386,17 +407,17 @@ class Parser:
             if kind > 1 or slot > 3:
                 raise DecodeError(HUFF, f"DHT Tc {kind} Th {slot}")
             if pos + 17 > len(body):
-                raise DecodeError(TRUNC, "DHT counts run past their segment")
+                raise DecodeError(HUFF, "DHT counts run past their segment")
             counts = list(body[pos + 1:pos + 17])
             total = sum(counts)
             if total > (AC_TABLE_VALUES if kind else DC_TABLE_VALUES):
                 raise DecodeError(HUFF, f"table of {total} values")
             if pos + 17 + total > len(body):
-                raise DecodeError(TRUNC, "DHT values run past their segment")
+                raise DecodeError(HUFF, "DHT values run past their segment")
             values = list(body[pos + 17:pos + 17 + total])
-            if kind == 0 and values and max(values) > 15:
-                raise DecodeError(HUFF, "DC value above 15")
             table = HuffTable(counts, values)
+            if kind == 0 and values and max(values) > 15 and not table.fault:
+                table.fault = "DC value above 15"
             (self.ac_tables if kind else self.dc_tables)[slot] = table
             pos += 17 + total
 
@@ -404,6 +425,8 @@ class Parser:
         if len(self.scans) == MAX_SCANS:
             raise DecodeError(SCANS, "17th SOS")
         g = self.geometry
+        if g is None:
+            raise DecodeError(FRAME, "SOS before SOF")
         if len(body) < 1:
             raise DecodeError(SCAN, "empty SOS")
         ncomp = body[0]
@@ -411,8 +434,6 @@ class Parser:
             raise DecodeError(SCAN, f"SOS with {ncomp} components")
         ss, se = body[1 + 2 * ncomp], body[2 + 2 * ncomp]
         ah, al = body[3 + 2 * ncomp] >> 4, body[3 + 2 * ncomp] & 15
-        if g is None:
-            raise DecodeError(SCAN, "SOS before SOF")
         comps = []
         selectors = []
         for i in range(ncomp):
@@ -445,6 +466,8 @@ class Parser:
             table = tables[slot] if slot < 4 else None
             if table is None:
                 raise DecodeError(HUFF, f"scan {len(self.scans)} selects an undefined table")
+            if table.fault:
+                raise DecodeError(HUFF, f"scan {len(self.scans)} uses a table with {table.fault}")
             scan.tables[c] = table
         self.scans.append(scan)
         reader = BitReader(self.data, data_pos, self.end)

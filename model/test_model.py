@@ -429,6 +429,19 @@ def test_error_codes():
         ("no SOI", b"\xff\xd9" + good[2:], model.NO_SOI),
         ("no EOI", good[:-2], model.TRUNC),
         ("segment past end", good[:sof + 10], model.TRUNC),
+        ("DNL", insert_before(good, 0xC2, enc.segment(0xDC, b"\x00\x08")), model.FRAME),
+        ("JPG0", insert_before(good, 0xC2, enc.segment(0xF0, b"")), model.FRAME),
+        ("TEM", insert_before(good, 0xC2, b"\xff\x01"), model.FRAME),
+        ("second SOI", insert_before(good, 0xC2, b"\xff\xd8"), model.FRAME),
+        ("RST0 outside a scan", insert_before(good, 0xC2, b"\xff\xd0"), model.RESTART),
+        ("segment length 1", insert_before(good, 0xC2, b"\xff\xfe\x00\x01"), model.FRAME),
+        ("DRI length 5", insert_before(good, 0xC2, enc.segment(0xDD, b"\x00\x00\x00")), model.FRAME),
+        ("DQT past its segment", insert_before(good, 0xC2, enc.segment(0xDB, b"\x00" + bytes(63))), model.FRAME),
+        ("DHT values past their segment", insert_before(good, 0xC2, enc.segment(0xC4, b"\x03" + bytes([2] + [0] * 15) + b"\x00")),
+         model.HUFF),
+        ("SOS before SOF", insert_before(good, 0xC2, good[good.index(b"\xff\xda"):good.index(b"\xff\xda") + 14]),
+         model.FRAME),
+        ("no scan", good[:good.index(b"\xff\xda")] + b"\xff\xd9", model.SCANS),
     ]
     for name, data, code in cases:
         result = model.decode(data)
@@ -441,6 +454,8 @@ def test_error_codes():
     assert model.decode(good, src_len=0).error == model.SIZE
     assert model.decode(good, src_len=(4 << 20) + 1).error == model.SIZE
     assert model.decode(good, src_len=4 << 20).error == 0
+    unused = enc.dht_segment({(0, 3): ([3] + [0] * 15, [0, 1, 16])})
+    assert model.decode(insert_before(good, 0xC2, unused)).error == 0
 
     two_comp = replace_segment(good, 0xDA, lambda b: b[:1] + b"\x02\x01\x00\x02\x11" + b[3:], 1)
     assert model.decode(two_comp).error == model.SCAN
