@@ -55,7 +55,9 @@
     "files": [
       "tb/pjd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -192,6 +192,9 @@ module pjd #(
     .core_info        (info)
   );
 
+  // beats in the file, which bound the lanes' reads
+  logic [19:0] file_beats;
+
   // read requests, lanes first and the header unit at index N_LANES
   logic [N_LANES:0]       rd_req;
   logic [N_LANES:0][28:0] rd_addr;
@@ -272,6 +275,7 @@ module pjd #(
     .abort     (abort),
     .src_addr  (src_addr),
     .src_len   (src_len),
+    .file_beats (file_beats),
     .done      (hdr_done),
     .err       (hdr_err),
     .err_code  (hdr_err_code),
@@ -376,6 +380,7 @@ module pjd #(
       .index_mode  (index_mode),
       .slot_shift  (slot_shift),
       .src_addr    ({src_addr, 3'b000}),
+      .file_beats  (file_beats),
       .load        (load[k]),
       .load_active (load_active),
       .load_scan   (load_scan),

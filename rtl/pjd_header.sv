@@ -10,6 +10,7 @@ module pjd_header
   input  logic         abort,
   input  logic [28:0]  src_addr,
   input  logic [22:0]  src_len,
+  output logic [19:0]  file_beats,
   output logic         done,
   output logic         err,
   output logic [3:0]   err_code,
@@ -1114,6 +1115,7 @@ module pjd_header
   assign err = err_q;
   assign err_code = err_code_q;
 
+  assign file_beats = file_beats_q;
   assign rd_req = rd_req_q;
   assign rd_addr = fetch_addr_q;
   assign rd_len = rd_len_q;

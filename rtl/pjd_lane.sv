@@ -12,6 +12,7 @@ module pjd_lane
   input  logic              index_mode,
   input  logic [1:0]        slot_shift,
   input  logic [31:0]       src_addr,
+  input  logic [19:0]       file_beats,
 
   input  logic              load,
   input  logic              load_active,
@@ -559,6 +560,7 @@ module pjd_lane
     .clk        (clk),
     .rst_n      (rst_n),
     .src_addr   (src_addr),
+    .file_beats (file_beats),
     .seek       (fetch_seek),
     .seek_ofs   (fetch_ofs),
     .enable     (fetch_on),

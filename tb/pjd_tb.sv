@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-`include "tb/pjd_tb_memory.sv"
-`include "tb/pjd_tb_axi_check.sv"
-`include "tb/pjd_tb_lite_check.sv"
+`include "pjd_tb_memory.sv"
+`include "pjd_tb_axi_check.sv"
+`include "pjd_tb_lite_check.sv"
 
 module pjd_tb;
 
@@ -37,6 +37,7 @@ module pjd_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  localparam logic [31:0] SOURCE_BASE = 32'h1000_0FE8;
   localparam logic [63:0] UNWRITTEN = 64'hDEAD_BEEF_DEAD_BEEF;
   localparam logic [63:0] MISSING = 64'h0BAD_F11E_0BAD_F11E;
   localparam int PARAM_WORDS = 20;
@@ -54,6 +55,7 @@ module pjd_tb;
   int unsigned seed = 1;
   longint watchdog_cycles = 1_500_000;
   bit memory_stall = 1'b0;
+  bit memory_hold = 1'b0;
   bit lite_stall = 1'b0;
   logic [31:0] read_error_low = '0;
   logic [31:0] read_error_high = '0;
@@ -197,6 +199,16 @@ module pjd_tb;
     .scan_out       (scan_out)
   );
 
+  // file bounds, as the registers hold them and as the last START latched them
+  logic [31:0] source_register = '0;
+  logic [31:0] length_register = '0;
+  longint file_last_beat = -1;
+
+  always @(negedge ctl_rst_n) begin
+    source_register = '0;
+    length_register = '0;
+  end
+
   // memory and protocol checks
   int reads_outstanding;
   int writes_outstanding;
@@ -229,11 +241,13 @@ module pjd_tb;
     .bready             (m_axi_bready),
     .read_latency       (read_latency),
     .stall              (memory_stall),
+    .hold_reads         (memory_hold),
     .seed               (seed),
     .read_error_low     (read_error_low),
     .read_error_high    (read_error_high),
     .write_error_low    (write_error_low),
     .write_error_high   (write_error_high),
+    .last_beat          (file_last_beat),
     .reads_outstanding  (reads_outstanding),
     .writes_outstanding (writes_outstanding)
   );
@@ -252,6 +266,8 @@ module pjd_tb;
     .rlast        (m_axi_rlast),
     .rvalid       (m_axi_rvalid),
     .rready       (m_axi_rready),
+    .cycle        (core_cycle),
+    .last_beat    (file_last_beat),
     .violations   (read_violations)
   );
 
@@ -351,7 +367,7 @@ module pjd_tb;
   int mcu_rows;
   int row_blocks;
   int passes;
-  logic [31:0] source_base = 32'h1000_0FE8;
+  logic [31:0] source_base = SOURCE_BASE;
   logic [31:0] plane_base [3];
 
   // command under way
@@ -707,6 +723,13 @@ module pjd_tb;
 
   task automatic post_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                             input bit hold = 1'b0, input bit check = 1'b0, input logic [1:0] expected = OKAY);
+    if (address == REG_SRC_ADDR)
+      source_register = data & 32'hFFFF_FFF8;
+    if (address == REG_SRC_LEN)
+      length_register = data & 32'h007F_FFFF;
+    if (address == REG_CMD && data[1:0] != 2'b00 && !(check && expected != OKAY))
+      file_last_beat = (longint'(source_register) + longint'(length_register) - 1) >>> 3;
+
     write_address = address;
     write_data = data;
     write_strobe = strobe;
@@ -836,13 +859,18 @@ module pjd_tb;
     plane_base[1] = ((plane_base[0] + 32'(plane_blocks[0] * 64) + 32'hFFF) & ~32'hFFF) + 32'h0000_2040;
     plane_base[2] = 32'h3800_0FC0;
 
-    memory.clear();
-    for (int i = 0; i < words; i++)
-      memory.write_word(source_base + 32'(i * 8), source_words[i]);
+    store_file(SOURCE_BASE);
 
     $display("case %s: %0dx%0d %s, %0d scans, %0d blocks, SRC_LEN %0d", name, case_width, case_height,
              case_yuv420 ? "4:2:0" : "4:4:4", case_scans, image_blocks, case_src_len);
   endtask
+
+  function automatic void store_file(input logic [31:0] base);
+    source_base = base;
+    memory.clear();
+    for (int i = 0; i < (case_src_len + 7) / 8; i++)
+      memory.write_word(source_base + 32'(i * 8), source_words[i]);
+  endfunction
 
   task automatic program_case();
     reg_write(REG_SRC_ADDR, source_base);
@@ -1040,8 +1068,12 @@ module pjd_tb;
       fail($sformatf("%0.2f cycles a block, bound %0d", block_cycles, case_cycle_bound));
   endfunction
 
-  task automatic run_case(input string name, input bit figure = 1'b0);
+  task automatic run_case(input string name, input bit figure = 1'b0, input logic [31:0] file_end = '0);
     load_case(name);
+    if (file_end != '0) begin
+      store_file((file_end - 32'(case_src_len)) & ~32'h7);
+      $display("file placed at %h, last byte at %h", source_base, source_base + 32'(case_src_len) - 1);
+    end
     program_case();
     fill_planes();
 
@@ -1062,6 +1094,16 @@ module pjd_tb;
     end
     if (figure && case_cycle_bound == 0)
       fail("the workload case gives no cycle bound");
+  endtask
+
+  task automatic run_case_latency(input string name, input int latency);
+    int saved;
+
+    saved = read_latency;
+    read_latency = latency;
+    $display("read latency %0d", read_latency);
+    run_case(name);
+    read_latency = saved;
   endtask
 
   task automatic run_size_error();
@@ -1107,6 +1149,112 @@ module pjd_tb;
       @(posedge core_clk);
     $display("reset with %0d reads and %0d writes outstanding, %0d blocks written, %0d STARTs and %0d events before it",
              reads_outstanding, writes_outstanding, command_blocks, starts, events);
+  endtask
+
+  // shortened bursts at the end of the file. the header unit's walk reads the last beat once, so the
+  // first burst of a command that ends there is its own, and a later one of fewer than eight beats is
+  // a lane's. the memory holds read data until the write error is answered, so that the abort meets
+  // the shortened burst outstanding
+  localparam int SHORTENED_ONLY = 0;
+  localparam int SHORTENED_READ_ERROR = 1;
+  localparam int SHORTENED_WRITE_ERROR = 2;
+
+  bit shortened_armed = 1'b0;
+  int shortened_action = SHORTENED_ONLY;
+  bit shortened_seen = 1'b0;
+  int shortened_ahead = 0;
+  int ending_bursts = 0;
+  int reads_in_flight = 0;
+  int writes_in_flight = 0;
+  bit write_error_seen = 1'b0;
+  longint hold_limit = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reads_in_flight = 0;
+      writes_in_flight = 0;
+      shortened_ahead = 0;
+    end else begin
+      if (m_axi_awvalid && m_axi_awready)
+        writes_in_flight++;
+      if (m_axi_bvalid && m_axi_bready)
+        writes_in_flight--;
+      if (m_axi_rvalid && m_axi_rready && m_axi_rlast) begin
+        reads_in_flight--;
+        if (shortened_ahead > 0)
+          shortened_ahead--;
+      end
+
+      // the abort must be answered before the shortened burst completes
+      if (shortened_armed && shortened_action == SHORTENED_WRITE_ERROR && !write_error_seen &&
+          m_axi_bvalid && m_axi_bready && m_axi_bresp != OKAY) begin
+        write_error_seen = 1'b1;
+        memory_hold = 1'b0;
+        if (shortened_ahead == 0)
+          fail("write error answered after the shortened burst completed");
+        else
+          $display("write error answered in cycle %0d, %0d reads owed up to the shortened burst", core_cycle,
+                   shortened_ahead);
+      end
+      if (memory_hold && core_cycle > hold_limit) begin
+        memory_hold = 1'b0;
+        fail("no write answered while the shortened burst was held");
+      end
+
+      if (m_axi_arvalid && m_axi_arready) begin
+        reads_in_flight++;
+        if (shortened_armed && !shortened_seen &&
+            longint'(m_axi_araddr[31:3]) + longint'(m_axi_arlen) == file_last_beat) begin
+          ending_bursts++;
+          if (ending_bursts > 1 && m_axi_arlen < 8'd7 && writes_in_flight > 0) begin
+            shortened_seen = 1'b1;
+            shortened_ahead = reads_in_flight;
+            $display("shortened burst at %h of %0d beats taken in cycle %0d, %0d reads and %0d writes in flight",
+                     m_axi_araddr, int'(m_axi_arlen) + 1, core_cycle, reads_in_flight, writes_in_flight);
+            if (shortened_action == SHORTENED_READ_ERROR) begin
+              read_error_low = m_axi_araddr;
+              read_error_high = 32'((file_last_beat + 1) << 3);
+            end else if (shortened_action == SHORTENED_WRITE_ERROR) begin
+              write_error_low = '0;
+              write_error_high = '1;
+              memory_hold = 1'b1;
+              hold_limit = core_cycle + 2000;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void arm_shortened(input int action);
+    shortened_armed = 1'b1;
+    shortened_action = action;
+    shortened_seen = 1'b0;
+    ending_bursts = 0;
+    write_error_seen = 1'b0;
+  endfunction
+
+  function automatic void disarm_shortened();
+    if (!shortened_seen)
+      fail("no shortened burst at the end of the file while a block write was in flight");
+    if (shortened_action == SHORTENED_WRITE_ERROR && !write_error_seen)
+      fail("no write error answered after the shortened burst");
+    shortened_armed = 1'b0;
+    read_error_low = '0;
+    read_error_high = '0;
+    write_error_low = '0;
+    write_error_high = '0;
+  endfunction
+
+  task automatic wait_shortened();
+    longint limit;
+
+    limit = core_cycle + command_bound();
+    while (!shortened_seen) begin
+      @(posedge core_clk);
+      if (core_cycle > limit)
+        stop("no shortened burst at the end of the file while a block write was in flight");
+    end
   endtask
 
   task automatic power_on();
@@ -1203,6 +1351,19 @@ module pjd_tb;
     write_error_low = '0;
     write_error_high = '0;
 
+    fill_planes();
+    run_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0);
+    compare_planes(1'b0, 0, 0);
+
+    // errors in and beside a shortened burst at the end of the file
+    load_case("last_beat7");
+    program_case();
+    arm_shortened(SHORTENED_READ_ERROR);
+    run_command(CMD_BOTH, 0, mcu_rows, -1, ERR_RDERR);
+    disarm_shortened();
+    arm_shortened(SHORTENED_WRITE_ERROR);
+    run_command(CMD_BOTH, 0, mcu_rows, -1, ERR_WRERR);
+    disarm_shortened();
     fill_planes();
     run_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0);
     compare_planes(1'b0, 0, 0);
@@ -1479,6 +1640,20 @@ module pjd_tb;
     program_case();
     core_reset_round(1'b1);
     core_reset_round(1'b0);
+
+    // core reset while a shortened burst at the end of the file is outstanding
+    load_case("last_beat7");
+    program_case();
+    fill_planes();
+    reg_write(REG_WINDOW, window_value(0, mcu_rows));
+    expect_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0, 1'b1);
+    arm_shortened(SHORTENED_ONLY);
+    start(CMD_BOTH);
+    wait_shortened();
+    disarm_shortened();
+    if (shortened_ahead == 0)
+      fail("shortened burst completed before the core reset");
+    core_reset(CMD_BOTH);
   endtask
 
   // ctl reset alone, with a write response and a read response held by the manager
@@ -1602,10 +1777,11 @@ module pjd_tb;
     case (test_name)
       "workload":   case_list = '{"workload"};
       "sampling":   case_list = '{"default_444", "default_420"};
-      "scans":      case_list = '{"scans16", "refine93", "huff176", "dqt_redef", "dc_walk", "refine_al"};
-      "geometry":   case_list = '{"narrow48", "odd_pad", "eobrun_rows"};
+      "scans":      case_list = '{"scans16", "refine93", "huff176", "dqt_redef", "dc_walk", "refine_al", "last_beat5"};
+      "geometry":   case_list = '{"narrow48", "odd_pad", "eobrun_rows", "last_beat1", "last_beat2", "last_beat3",
+                                  "last_beat4", "cut_passes"};
       "wide":       case_list = '{"wide1024"};
-      "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far"};
+      "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far", "last_beat6", "cut_middle", "cut_last"};
       "corrupt":    case_list = '{"corrupt_noindex", "corrupt_soi", "corrupt_baseline", "corrupt_dri", "corrupt_scans",
                                   "corrupt_huff", "corrupt_trunc", "corrupt_window", "odd_pad"};
       "stalls":     test_stalls();
@@ -1631,6 +1807,16 @@ module pjd_tb;
       decode_window(1, mcu_rows - 2);
       decode_window(mcu_rows / 2, mcu_rows - mcu_rows / 2);
     end
+
+    // a file that ends on a 4 KB boundary, and one whose last beat is the first of a page
+    if (test_name == "geometry") begin
+      run_case("last_beat8", 1'b0, 32'h1001_0000);
+      run_case("last_beat8", 1'b0, 32'h1001_0008);
+    end
+
+    // rows of later passes restarted mid-byte inside EOB runs
+    if (test_name == "geometry")
+      run_case_latency("ckpt_midbyte", 4);
 
     repeat (20) @(posedge ctl_clk);
     if (errors() != 0)

@@ -12,6 +12,8 @@ module pjd_tb_read_check (
   input  logic        rlast,
   input  logic        rvalid,
   input  logic        rready,
+  input  longint      cycle,
+  input  longint      last_beat,
   output int          violations
 );
 
@@ -22,6 +24,7 @@ module pjd_tb_read_check (
   logic [66:0] r_payload = '0;
   int          outstanding = 0;
   int          awake = 0;
+  bit          bound_reported = 1'b0;
 
   initial violations = 0;
 
@@ -47,6 +50,15 @@ module pjd_tb_read_check (
         assert (araddr[2:0] == 3'd0) else report($sformatf("ARADDR %h not 8-byte aligned", araddr));
         assert (int'(araddr[11:0]) + (int'(arlen) + 1) * 8 <= 4096)
           else report($sformatf("burst at %h of %0d beats crosses 4 KB", araddr, int'(arlen) + 1));
+      end
+
+      // read bound
+      if (arvalid && arready && longint'(araddr[31:3]) + longint'(arlen) > last_beat) begin
+        violations++;
+        if (!bound_reported)
+          $error("read past the file's last beat: cycle %0d, ARADDR %h, ARLEN %0d, last beat %h", cycle, araddr,
+                 arlen, 32'(last_beat << 3));
+        bound_reported = 1'b1;
       end
 
       if (r_waiting)

@@ -26,11 +26,13 @@ module pjd_tb_memory (
 
   input  int          read_latency,
   input  bit          stall,
+  input  bit          hold_reads,
   input  int unsigned seed,
   input  logic [31:0] read_error_low,
   input  logic [31:0] read_error_high,
   input  logic [31:0] write_error_low,
   input  logic [31:0] write_error_high,
+  input  longint      last_beat,
   output int          reads_outstanding,
   output int          writes_outstanding
 );
@@ -127,12 +129,12 @@ module pjd_tb_memory (
           reads_done++;
       end
 
-      if ((!rvalid || rready) && read_queue.size() != 0 && read_queue[0].ready <= cycle &&
+      if ((!rvalid || rready) && read_queue.size() != 0 && read_queue[0].ready <= cycle && !hold_reads &&
           (!stall || random_r % 4 != 0)) begin
         address = read_queue[0].address + 32'(read_beat) * 8;
         rvalid <= 1'b1;
         rdata <= read_word(address);
-        rresp <= in_range(address, read_error_low, read_error_high) ? 2'b10 : 2'b00;
+        rresp <= (in_range(address, read_error_low, read_error_high) || longint'(address[31:3]) > last_beat) ? 2'b10 : 2'b00;
         rlast <= read_beat == int'(read_queue[0].length);
         if (read_beat == int'(read_queue[0].length)) begin
           void'(read_queue.pop_front());
