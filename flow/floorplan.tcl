@@ -78,6 +78,12 @@ puts [format "outline: cells %.0f um2, scan %.0f um2 (%d flops), macros %.0f um2
     $cell_area $scan_area $flop_count $macro_area]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, %.3f mm2" \
     $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+if {$frozen_die ne ""} {
+    lassign $frozen_die die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin_x}]
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+    puts [format "outline: frozen die %.2f x %.2f um, %.3f mm2" $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+}
 if {$die_width * $die_height > $die_area_limit_um2} {
     error "floorplan: the die of [expr {$die_width * $die_height / 1e6}] mm2 is over the limit"
 }
@@ -164,9 +170,13 @@ for {set slot 1} {$slot < [llength $slot_y]} {incr slot 2} {
 }
 
 # pins
-source flow/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_avoidance
+if {$frozen_pins ne ""} {
+    source $frozen_pins
+} else {
+    source flow/pins.tcl
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance $pin_corner_avoidance
+}
 
 report_design_area
 save_stage 1_floorplan

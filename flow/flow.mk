@@ -11,7 +11,7 @@ pnr_stage = $(pnr_env) $(router_run) -log $(PNR_DIR)/$(1).log flow/$(2).tcl
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/4_place.odb
 
-$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_NETLIST) $(PNR_INPUTS) flow/floorplan.tcl flow/pins.tcl
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_NETLIST) $(PNR_INPUTS) flow/floorplan.tcl flow/pins.tcl flow/frozen_pins.tcl
 	mkdir -p $(PNR_DIR)
 	$(call pnr_stage,1_floorplan,floorplan)
 
@@ -21,7 +21,7 @@ $(PNR_DIR)/2_scan.odb: $(PNR_DIR)/1_floorplan.odb flow/scan_insert.tcl
 $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan.odb flow/pdn.tcl
 	$(call pnr_stage,3_pdn,pdn)
 
-$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: $(PNR_DIR)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
+$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: $(PNR_DIR)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/scan_stitch.tcl
 	$(call pnr_stage,4_place,place)
 
 # floorplan and scan targets of the placed design, or of a routed one with FLOORPLAN_FLAGS=--routed
@@ -43,3 +43,10 @@ check-floorplan-fault: $(FLOORPLAN_DEF) $(PNR_DIR)/1_floorplan.def
 	cat $(PNR_DIR)/fault_turned_macro.txt
 	grep -q "orientation" $(PNR_DIR)/fault_turned_macro.txt
 	echo "expected failure seen"
+
+# the frozen signal pins, written from release 1.0's placed DEF (FROZEN_PINS_DEF, a 4_place.def built
+# at commit 3481dba or any later commit before 1.2 whose rtl/ and flow/ are release 1.0's)
+.PHONY: frozen-pins
+frozen-pins:
+	$(PYTHON) scripts/frozen_pins.py --def $(FROZEN_PINS_DEF) \
+	    --source "release 1.0's placed DEF (rt-10's placement)" --out flow/frozen_pins.tcl

@@ -15,10 +15,12 @@ global_placement -skip_io -density $place_density
 # sram read registers and tie cells
 source flow/sram_registers.tcl
 
-# pins
-source flow/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_avoidance
+# pins, placed again by connectivity unless they are frozen
+if {$frozen_pins eq ""} {
+    source flow/pins.tcl
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance $pin_corner_avoidance
+}
 
 # scan chains
 source flow/scan_stitch.tcl

@@ -37,6 +37,11 @@ set scan_flop_extra_um2 15.0
 set core_margin_x 3.84
 set core_margin_y 3.78
 set die_area_limit_um2 6.95e6
+# the outline of release 1.0 stays, so that the block keeps its place and its pins in the chip; the
+# floorplan check still holds the utilization within one point of the target
+set frozen_die {3225.12 2154.60}
+# and so do its signal pins, written from its placed DEF; empty to place them by connectivity
+set frozen_pins [setting FROZEN_PINS flow/frozen_pins.tcl]
 
 # macro shelves
 set checkpoint_master RM_IHPSG13_1P_512x64_c2_bm_bist
