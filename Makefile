@@ -79,7 +79,6 @@ $(SYNTH_DIR)/check_cells.txt: $(SYNTH_NETLIST) $(APPROVED) scripts/check_cells.p
 include flow/flow.mk
 include flow/flow_back.mk
 include ci.mk
-include eco/eco.mk
 
 # placement
 

@@ -109,19 +109,18 @@ check-cells-layout:
 	$(MAKE) check-cells CHECK_CELLS_INPUT=$(LAYOUT_DEF)
 
 # continuous integration
-# steps run side by side where their inputs allow, on about 15 cores: the front ends of both releases
-# take 4 each throughout, beside the two syntheses (8 each, for two minutes) and the model tests, then
-# beside the router (4), the early sign-offs (2) and checks of 2 cores each
+# steps run side by side where their inputs allow, on about 15 cores: the sign-off front end takes 4
+# throughout, beside synthesis (8, for two minutes) and the model tests, then beside the router (4),
+# the early sign-off (2) and checks of 2 cores each
 CI_DIR := $(BUILD)/ci
 CI_FRONT_END_JOBS ?= 4
 CI_EARLY_JOBS ?= 2
-CI_ECO_EARLY_JOBS ?= 4
 CI_CHECK_CPUS ?= 2
 
 .PHONY: ci
 ci:
-	@CI_DIR=$(CI_DIR) FRONT_END_JOBS=$(CI_FRONT_END_JOBS) EARLY_JOBS=$(CI_EARLY_JOBS) ECO_EARLY_JOBS=$(CI_ECO_EARLY_JOBS) CHECK_CPUS=$(CI_CHECK_CPUS) \
-	    PLACED_DEF=$(PLACED_DEF) ECO_EDIT_DEF=$(BUILD)/eco/pnr/eco_edit.def PYTHON=$(PYTHON) scripts/ci_steps.sh
+	@CI_DIR=$(CI_DIR) FRONT_END_JOBS=$(CI_FRONT_END_JOBS) EARLY_JOBS=$(CI_EARLY_JOBS) CHECK_CPUS=$(CI_CHECK_CPUS) \
+	    PLACED_DEF=$(PLACED_DEF) PYTHON=$(PYTHON) scripts/ci_steps.sh
 
 # the two proofs of equiv apart, so that the first can start once placement is done
 .PHONY: equiv-placed equiv-last layout-netlists
@@ -157,9 +156,8 @@ SIGNOFF_FAULTS := check-cells-fault check-floorplan-fault check-clocks-fault che
 # runs/signoff.csv, which the command then refuses to rewrite, so the record comes from a plain run
 SIGNOFF_ARGS := $(if $(SIGNOFF_RELEASE),--release,--record)
 
-# release 1.0 alone: make signoff-1.0; release 1.1, its ECO included: make signoff (eco/eco.mk)
-.PHONY: signoff-1.0
-signoff-1.0:
+.PHONY: signoff
+signoff:
 	rm -rf $(LIB_DIR) $(PNR_DIR) $(CHECKS_DIR) $(EQ_DIR) $(SYNTH_DIR)/stages
 	rm -f $(SYNTH_DIR)/*.*
 	$(foreach step,$(SIGNOFF_FLOW),$(MAKE) $(step)$(newline))

@@ -62,40 +62,6 @@
      .seek       (fetch_seek),
      .seek_ofs   (fetch_ofs),
      .enable     (fetch_on),
---- a/rtl/pjd_lane_bits.sv
-+++ b/rtl/pjd_lane_bits.sv
-@@ -140,10 +140,16 @@
- 
-   assign skipping = skip_q != 3'd0 && avail_q >= 8'd8;
-   assign amount = skipping ? {4'd0, skip_q} : consume;
--  assign total = {5'd0, bit_q} + {1'b0, amount};
--  assign crossed = total[6:3];
-   assign remain = {1'b0, avail_q} + {3'd0, joined_bits} - {2'b00, amount};
- 
-+  // the zero bits read past a marker do not move the position, which stays on the marker, so
-+  // that a checkpoint saved there restarts on the same zero bits and never reads past the marker
-+  logic [6:0]  step;
-+
-+  assign step = (ended_q && remain[8]) ? avail_q[6:0] : amount;
-+  assign total = {5'd0, bit_q} + {1'b0, step};
-+  assign crossed = total[6:3];
-+
-   // bytes advanced, stuffing included, for every count of crossed bytes, so that the amount
-   // only picks one
-   always_comb begin
-@@ -238,9 +244,10 @@
-   assign ended = ended_q;
-   assign aligned = skip_q == 3'd0;
- 
--  // right after a stuffed 0xFF the position names its 0x00, with skip_zero set
-+  // right after a stuffed 0xFF the position names its 0x00, with skip_zero set; bits of a
-+  // checkpoint's first byte that are still to be skipped count as read
-   assign pos_skip = bit_q == 3'd0 && last_q;
--  assign pos_bit = bit_q;
-+  assign pos_bit = skip_q != 3'd0 ? skip_q : bit_q;
-   assign pos_ofs = head_q + 22'(adv_q) - 22'(pos_skip);
- 
- endmodule
 --- a/rtl/pjd_lane_fetch.sv
 +++ b/rtl/pjd_lane_fetch.sv
 @@ -6,6 +6,7 @@

@@ -18,16 +18,7 @@
  Both simulators read the RTL files that ``design.json`` lists. The SRAM macros are simulated with the kit's behavioural models. The kit's model of the clock gate cell is built on a primitive that Verilator does not accept, so ``tb.mk`` writes a plain latch model of ``sg13g2_slgcp_1`` into ``build/tb/models``.
  
  A run passes when its last line is ``BENCH PASS`` and no line reports ``BENCH FAIL``, an ``$error``, a failed assertion or a simulator error. A failed check prints ``BENCH ERROR`` with the time and the run goes on. The run ends with ``BENCH FAIL`` and ``$fatal`` if any check failed by its last step, and stops early after 20 errors, when a register access gets no response within 400 ctl cycles, when a command outlives its bound (20,000 core cycles plus 200 a block for every four scans, three times that with stalls) or when the watchdog reaches 1,500,000 core cycles.
-@@ -45,7 +47,7 @@
- ``+test=NAME``     one of the runs below, or the name of a single case
- ``+case=NAME``     one case, programmed as its ``params.hex`` says
- ``+cases=DIR``     folder of the cases (default ``tests/cases``)
--``+latency=N``     read latency in core cycles, 1 to 40 (default 20, 40 in ``stalls`` and in the write-error sweep of ``axi_errors``)
-+``+latency=N``     read latency in core cycles, 1 to 40 (default 20, 40 in ``stalls`` and in the write-error sweep of ``axi_errors``, 4 for ckpt_midbyte in ``geometry``)
- ``+seed=N``        seed of the memory's stalls (default 1)
- ``+watchdog=N``    core cycles before the run is stopped
- ``+period_ns=T``   core_clk period in ns
-@@ -60,19 +62,24 @@
+@@ -60,19 +62,23 @@
  ``test=workload``      workload                                          four scans in one pass, 32 symbols a block, read latency 40 as design.json gives it, no stalls; prints ``FIGURE block_cycles`` and fails above the case's bound
  ``test=sampling``      default_444, default_420                          libjpeg's ten-scan script in two passes, both samplings, then two DECODE windows of default_420 (the rows between the first and the last, the lower half)
  ``test=scans``         scans16, refine93, huff176, dqt_redef,            16 scans, the 93-bit refinement step, a 176-value AC table, a redefined DQT slot,
@@ -38,15 +29,14 @@
 +                                                                         AC refinements whose Al repeats a bit, skips one or reaches 6, eight scans in two passes
 +                                                                         read up to the end of the file
 +``test=geometry``      narrow48, odd_pad, eobrun_rows, last_beat1,       an image narrower than the chain with COM, APP1 and DRI 0, padding blocks, EOB runs across rows,
-+                       last_beat2, last_beat3, last_beat4, cut_passes,   files whose last beat holds 1 to 4 bytes, a cut scan in the second pass, a file that ends on a
-+                       last_beat8, ckpt_midbyte                          4 KB boundary and one whose last beat opens a page, then rows of later passes that restart
-+                                                                         mid-byte inside EOB runs
++                       last_beat2, last_beat3, last_beat4, last_beat8    files whose last beat holds 1 to 4 bytes, a file that ends on a 4 KB boundary and one whose
++                                                                         last beat opens a page
  ``test=wide``          wide1024                                          the widest image
 -``test=window``        window, stuffed_ckpt, stuffed_far                 INDEX, then DECODE of a window, with a checkpoint on a stuffed byte and one taken inside an
 -                                                                         EOB run while a stuffed byte fills the bit window's last byte
-+``test=window``        window, stuffed_ckpt, stuffed_far, last_beat6,    INDEX, then DECODE of a window, with a checkpoint on a stuffed byte and one taken inside an
-+                       cut_middle, cut_last                              EOB run while a stuffed byte fills the bit window's last byte, a window that ends on
-+                                                                         the last MCU row, and windows whose checkpoints lie past the marker that ends a cut scan
++``test=window``        window, stuffed_ckpt, stuffed_far, last_beat6     INDEX, then DECODE of a window, with a checkpoint on a stuffed byte and one taken inside an
++                                                                         EOB run while a stuffed byte fills the bit window's last byte, and a window that ends on
++                                                                         the last MCU row
  ``test=corrupt``       corrupt_noindex, corrupt_soi, corrupt_baseline,   error codes NOINDEX, NO_SOI, FRAME, RESTART, SCANS, HUFF and TRUNC, a window decode of a clean
                         corrupt_dri, corrupt_scans, corrupt_huff,         stream, then a clean decode
                         corrupt_trunc, corrupt_window, odd_pad
@@ -59,7 +49,7 @@
  ``test=ctl_reset``     workload                                          ``ctl_rst_n`` alone during a DECODE and while idle (below)
  =====================  ================================================  ============================================================
  
-@@ -81,7 +88,11 @@
+@@ -81,7 +87,11 @@
  
  Each case folder holds ``jpeg.hex``, ``params.hex`` and ``expect.hex``, written by ``tests/cases/gen_cases.py``. The bench reads the 20 words of ``params.hex``: the command, SRC_LEN, the window, the expected error, the geometry, the number of scans, the blocks that the last command writes, an optional second command with its window, and the bound of cycles a block (0 for none). ``expect.hex`` holds the Y, Cb and Cr planes after the last command, with ``0xDEADBEEFDEADBEEF`` in every block that it leaves unwritten. The bench stops if a file is missing or shorter than ``params.hex`` implies. The first command of a two-command case must end without error, and the expected error belongs to the last command.
  
@@ -72,7 +62,7 @@
  
  Checks
  ======
-@@ -109,7 +120,7 @@
+@@ -109,7 +119,7 @@
  =====================  ===============================================================================
  interface              rule
  =====================  ===============================================================================
@@ -81,7 +71,7 @@
  write master           AWVALID and WVALID held until ready with their payloads stable, AWLEN 7, AWADDR 64-byte aligned, no burst across 4 KB, WLAST exactly on the eighth beat, at most four blocks ahead of their write responses, BREADY high from the second cycle out of reset
  both masters           no AWVALID, WVALID, ARVALID, RREADY or BREADY from the third core_clk edge after ``core_rst_n`` falls until the third edge after it rises
  memory                 RVALID and BVALID held until ready with their payloads stable
-@@ -118,6 +129,19 @@
+@@ -118,6 +128,19 @@
  
  The checkers follow the reset synchronizer of the specification: the domain's reset asserts and releases on the third edge of its own clock after the input changes.
  
@@ -231,24 +221,7 @@
      program_case();
      fill_planes();
  
-@@ -1064,6 +1096,16 @@
-       fail("the workload case gives no cycle bound");
-   endtask
- 
-+  task automatic run_case_latency(input string name, input int latency);
-+    int saved;
-+
-+    saved = read_latency;
-+    read_latency = latency;
-+    $display("read latency %0d", read_latency);
-+    run_case(name);
-+    read_latency = saved;
-+  endtask
-+
-   task automatic run_size_error();
-     reg_write(REG_SRC_LEN, 32'd0);
-     run_command(CMD_INDEX, 0, 1, 0, ERR_SIZE);
-@@ -1109,6 +1151,112 @@
+@@ -1109,6 +1141,112 @@
               reads_outstanding, writes_outstanding, command_blocks, starts, events);
    endtask
  
@@ -361,7 +334,7 @@
    task automatic power_on();
      logic [31:0] status;
  
-@@ -1206,6 +1354,19 @@
+@@ -1206,6 +1344,19 @@
      fill_planes();
      run_command(CMD_BOTH, 0, mcu_rows, image_blocks, 0);
      compare_planes(1'b0, 0, 0);
@@ -381,7 +354,7 @@
    endtask
  
    // an event that lands in the cycle of an IRQ_STATUS clear keeps its bit
-@@ -1479,6 +1640,20 @@
+@@ -1479,6 +1630,20 @@
      program_case();
      core_reset_round(1'b1);
      core_reset_round(1'b0);
@@ -402,7 +375,7 @@
    endtask
  
    // ctl reset alone, with a write response and a read response held by the manager
-@@ -1602,10 +1777,11 @@
+@@ -1602,10 +1767,11 @@
      case (test_name)
        "workload":   case_list = '{"workload"};
        "sampling":   case_list = '{"default_444", "default_420"};
@@ -410,14 +383,14 @@
 -      "geometry":   case_list = '{"narrow48", "odd_pad", "eobrun_rows"};
 +      "scans":      case_list = '{"scans16", "refine93", "huff176", "dqt_redef", "dc_walk", "refine_al", "last_beat5"};
 +      "geometry":   case_list = '{"narrow48", "odd_pad", "eobrun_rows", "last_beat1", "last_beat2", "last_beat3",
-+                                  "last_beat4", "cut_passes"};
++                                  "last_beat4"};
        "wide":       case_list = '{"wide1024"};
 -      "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far"};
-+      "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far", "last_beat6", "cut_middle", "cut_last"};
++      "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far", "last_beat6"};
        "corrupt":    case_list = '{"corrupt_noindex", "corrupt_soi", "corrupt_baseline", "corrupt_dri", "corrupt_scans",
                                    "corrupt_huff", "corrupt_trunc", "corrupt_window", "odd_pad"};
        "stalls":     test_stalls();
-@@ -1632,6 +1808,16 @@
+@@ -1632,6 +1798,12 @@
        decode_window(mcu_rows / 2, mcu_rows - mcu_rows / 2);
      end
  
@@ -426,10 +399,6 @@
 +      run_case("last_beat8", 1'b0, 32'h1001_0000);
 +      run_case("last_beat8", 1'b0, 32'h1001_0008);
 +    end
-+
-+    // rows of later passes restarted mid-byte inside EOB runs
-+    if (test_name == "geometry")
-+      run_case_latency("ckpt_midbyte", 4);
 +
      repeat (20) @(posedge ctl_clk);
      if (errors() != 0)

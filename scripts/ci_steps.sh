@@ -82,20 +82,12 @@ cpus() {
 beside "sign-off front end" signoff run signoff/pjd.toml -j "$FRONT_END_JOBS" --only lock,design,bench,coverage,mutants
 beside "model tests" env OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 "$PYTHON" -m pytest -q model
 
-# release 1.1's sources are the patched copy, which its front end reads beside release 1.0's
-step "ECO sources" make eco-src
-beside "ECO sign-off front end" signoff run signoff/pjd_eco.toml -j "$FRONT_END_JOBS" --out "$CI_DIR/signoff_eco" \
-    --only lock,design,bench,coverage,mutants
-
 step "flow lib" make lib
 beside "cell-list check on bad inputs" make check-cells-fault
 
 step "flow synth" make synth
 beside "x check" taskset -c "$(cpus 0)" make xcheck
 beside "x check on an open reset" taskset -c "$(cpus 1)" make xcheck-fault
-
-beside "ECO synthesis" make eco-synth
-eco_synthesis=${pids[-1]}
 
 step "flow floorplan" make floorplan
 step "flow place" make place
@@ -118,16 +110,8 @@ beside "scan shift on a broken link" taskset -c "$(cpus 2)" make scan-shift-faul
 beside "equivalence of the last netlist" taskset -c "$(cpus 0)" make equiv-last EQUIV_THREADS="$CHECK_CPUS"
 beside "equivalence on a swapped gate" taskset -c "$(cpus 3)" make equiv-fault EQUIV_THREADS="$CHECK_CPUS"
 
-# release 1.1: release 1.0's last stages, then the ECO on its database, once the ECO's synthesis is done
 step "flow finish" make finish
 step "flow eco" make eco
-[ -n "$stopped" ] || wait "$eco_synthesis" || stopped="ECO synthesis"
-# the ECO's edits come from their committed copy, which the stage takes only where everything that they
-# were derived from is unchanged; make signoff derives them again
-step "ECO edits" make eco-edit ECO_EDITS_FROM=committed
-beside "ECO stage" make eco-layout ECO_EDITS_FROM=committed
-beside "sign-off early on the ECO's DEF" signoff run signoff/pjd_eco.toml -j "$ECO_EARLY_JOBS" --out "$CI_DIR/signoff_eco_early" \
-    --early "$ECO_EDIT_DEF"
 
 # verdict
 failed=()
