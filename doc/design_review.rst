@@ -244,3 +244,33 @@ Findings of release 1.1's sign-off runs on the ECO stage itself, with the fix th
      - moderate
      - The stage keeps the names of the new registers that the frozen table's list of new cells names (commit b331deb).
      - ECO run eco-15 (second proof step), release run so-15 (both proof steps equivalent, and sign-off's equiv pairs the register)
+
+Checkpoint position findings
+============================
+
+After release 1.1 was delivered, three faults of the lanes were found against the specification, each with a file that the specification accepts. Release 1.2 mends the first two in the RTL and keeps release 1.1's fetch change, which removes the third, and its layout is built from that RTL. The integration notes list all three as errata of the releases they affect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - With more than one pass a lane restarts every row from a checkpoint. A row that lies inside one EOB run ends before eight bits are in the bit window, while the bits of the restart byte still wait to be skipped, and the lane saved the next row's checkpoint with bit offset 0. The next row restarted up to seven bits early and gave HUFF or wrong blocks (8 x 40 4:4:4, nine scans, read latency 4).
+     - serious
+     - A bit offset still to be skipped counts as read in the position that a checkpoint stores (Checkpoints).
+     - bench case ckpt_midbyte in the geometry run, at read latency 4
+   * - C2
+     - The zero bits read past the marker that ends a scan's data moved the stored position on, so a checkpoint saved there pointed into the next segment. A DECODE window past the cut of a truncated scan decoded the next segment as data, and past the last beat of the file it never ended, since the read bound left the lane nothing to read.
+     - serious
+     - The zero bits past a marker no longer move the position, which stays where the scan's data ended (Checkpoints).
+     - bench cases cut_middle and cut_last in the window run, cut_passes in the geometry run
+   * - C3
+     - Release 1.0 issued a read request that waited across a seek at the new position with the length cut to the old position's 4 KB page, so a burst could cross a 4 KB boundary.
+     - moderate
+     - Release 1.1's fetch change takes the request back at the seek, and release 1.2 keeps it.
+     - the read master's 4 KB rule, checked in every bench run; no bench case is known to reach the crossing on release 1.0

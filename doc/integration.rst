@@ -298,12 +298,24 @@ Errata
      - 1.0
      - A lane prefetches into a store of eight beats, requests included, and stops asking only when the marker that ends its scan has entered its bit window. By the fetch logic its reads reach at most eight beats past the beat that holds that marker, which for the last scan lies past SRC_LEN (up to 71 bytes past the last byte of the file). The responses to these reads are ignored, errors included, but the reads are issued. The bench does not measure the overrun. Release 1.1 bounds every read by the last beat of the file.
      - With release 1.0, keep the 128 bytes (16 beats) after the end of the file, which cover that bound with margin, in memory that can be read without side effects and that answers every read. From release 1.1 on this is not needed.
-   * - Slow first blocks of a DECODE alone
+   * - Read burst across a 4 KB boundary
+     - 1.0
+     - A lane's read request that waits for its grant across a seek is issued at the new position with the length cut to the 4 KB page of the old one, so it can cross a 4 KB boundary (for example ARADDR 0x00141FD0 with ARLEN 6). It needs a seek while a request waits, which a file of several passes or a DECODE window gives at read latencies of about 36 cycles. Release 1.1 takes the request back at the seek.
+     - With release 1.0, use an interconnect and memory that accept a burst across a 4 KB boundary, or place the file inside one 4 KB page. From release 1.1 on this is not needed.
+   * - Checkpoint saved before its bit offset is applied
      - 1.0, 1.1
+     - With more than one pass a lane restarts every row from a checkpoint. Where a row lies inside one EOB run and ends before eight bits are in the bit window, the checkpoint of the next row is saved with bit offset 0 in place of the bits of the restart byte that were still to be skipped, and the next row restarts up to seven bits early. The command then ends with HUFF or writes wrong blocks. Narrow images and long read latencies make it likely. Release 1.2 saves the offset.
+     - With releases 1.0 and 1.1, encode assets with no more scans than lanes (four), for example with the script of Assets for full speed, so that a lane never restarts inside a pass.
+   * - Checkpoint past a marker
+     - 1.0, 1.1
+     - The zero bits that a lane reads past the marker that ends its scan's data move its stored position on, so a checkpoint saved there points into the next segment. A DECODE window or a later pass that restarts there decodes the next segment as data (wrong blocks), or, past the last beat of the file, never ends (release 1.1) or reads past the bound of the first erratum (release 1.0). It needs a scan whose data ends before its last block row, which only a truncated or corrupt file gives. Release 1.2 holds the position at the marker.
+     - With releases 1.0 and 1.1, decode files that may be truncated with INDEX and DECODE together and with no more scans than lanes, and end a command that outlives its expected time with a core reset.
+   * - Slow first blocks of a DECODE alone
+     - 1.0, 1.1, 1.2
      - A DECODE alone seeks each lane to its checkpoint at the first tile, so at read latencies above 20 core cycles its first tiles can take more than 64 cycles. An INDEX, alone or with a DECODE, seeks as soon as the tables are loaded and keeps 64 cycles a block at read latency 40.
      - Where the whole image is wanted, write INDEX and DECODE together (CMD = 0x3). For a window, accept the slower first tiles.
    * - Extra passes for more scans than lanes
-     - 1.0, 1.1
+     - 1.0, 1.1, 1.2
      - With S scans each component row takes ceil(S/4) passes of the lanes, about 64 cycles a block for each pass. In the bench runs of so-6 (read latency 20), libjpeg's default ten-scan colour script decodes at 212 to 257 cycles a block, and 16 scans at 367.
      - Encode assets that need full speed with the four-scan script of Assets for full speed.
 

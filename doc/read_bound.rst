@@ -2,7 +2,7 @@
 Read bound (release 1.1)
 ==========================
 
-Release 1.0 lets a lane's prefetch read past the end of the file. Release 1.1 keeps every read of the read master inside the file. The change is made as a functional ECO on the signed-off database of release 1.0, whose RTL, testbench and stage scripts stay as they are. This document gives the change to the specification, the change to the RTL and the way the change is mapped onto the routed database.
+Release 1.0 lets a lane's prefetch read past the end of the file. Release 1.1 keeps every read of the read master inside the file. The change was made as a functional ECO on the signed-off database of release 1.0, and from release 1.2 on it stands in the RTL and the layout is built from it. This document gives the change to the specification, the change to the RTL and the way release 1.1 mapped it onto the routed database, with the ECO's scripts in ``eco/`` that run from commit 3481dba.
 
 Behaviour of release 1.0
 ========================

@@ -265,3 +265,16 @@ Own checks of so-13 on eco-10 passed but the second step of the ECO's equivalenc
 eco-16 is eco-15 with the closing step, the database that the current ECO stage builds, and release 1.1's database. The clean ``make signoff`` of commit 3481dba rebuilt it byte for byte (DEF sha256 86a90b3c..., so-21). Sign-off gave SIGNOFF OPEN with equiv alone open (83 registers undecided), setup +0.349 ns at slow and hold +0.076 ns at fast, and every own check passed, both steps of the ECO's proof equivalent, and failed on its bad input (runs/signoff_runs.rst, so-21). Its delivered views, written and checked on so-21's database, meet setup (+0.0273 ns at slow) and hold (+0.0561 ns at fast) in both modes (runs/handoff.rst). ``make signoff-1.0 SIGNOFF_RELEASE=1`` at the same commit passed (so-19).
 
 What stays open: sign-off's equiv leaves unchanged decoder registers undecided between the layout and the resynthesized netlist (99 in so-13, 83 in so-15; on eco-16 64 in so-18 and so-20 and 83 in so-21; signoff/pending, a 'tool:' row), so release 1.1 is not signed off at the release bars. ``make eco-bench-verilator`` and ``make eco-bench-lint`` build and lint the patched bench.
+
+The bit reader's mend as an ECO (eco-17, not used)
+==================================================
+
+The mend of the bit reader (the position past a marker and the bit offset of a checkpoint saved before its skip, release 1.2) was first added to the ECO's patch and its cones derived on release 1.0's database, rebuilt from an empty build folder (DEF sha256 77a63e04..., equal to rt-10's), at commit 7dc7142 with a working-copy change of the expected roots. The derivation stopped before any edit:
+
+::
+
+  roots: 84710 in the patched netlist, 84467 in both; 136 differ on 2048 random patterns or a solver's pattern, 57231 proved equal, 53 undecided at 10000 conflicts; new 243, removed 0
+  new registers 81, copied gates 3451, inputs rewired 249, layout gates left driving nothing 1468
+  error: 4 changes that the patch does not explain
+
+The four were ``A_DIN[39]`` of each checkpoint SRAM, bit 0 of ``bit_ofs``, which the expected roots had named one bit too high. The derivation was not run again, because the patched synthesis now kept lane 0's and lane 3's ``extra_q[0]`` where release 1.0's keeps lanes 1 to 3, and matching them rebuilt the ``tile_q`` inputs of lanes 0 and 1 and the DC predictors of lane 0: 1,536 register inputs that the patch does not touch, 3,451 copied gates and 1,468 release gates removed, against 1,118 and 192 for release 1.1. Release 1.2 is laid out from its RTL instead (rt-12), and the ECO's scripts, patches and sign-off configuration stay in ``eco/`` and ``signoff/`` as release 1.1 ran them, at commit 3481dba.
