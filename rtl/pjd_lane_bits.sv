@@ -141,14 +141,19 @@ module pjd_lane_bits (
   assign skipping = skip_q != 3'd0 && avail_q >= 8'd8;
   assign amount = skipping ? {4'd0, skip_q} : consume;
   assign remain = {1'b0, avail_q} + {3'd0, joined_bits} - {2'b00, amount};
-
-  // the zero bits read past a marker do not move the position, which stays on the marker, so
-  // that a checkpoint saved there restarts on the same zero bits and never reads past the marker
-  logic [6:0]  step;
-
-  assign step = (ended_q && remain[8]) ? avail_q[6:0] : amount;
-  assign total = {5'd0, bit_q} + {1'b0, step};
+  assign total = {5'd0, bit_q} + {1'b0, amount};
   assign crossed = total[6:3];
+
+  // the zero bits read past a marker do not move the position, which stays where the data ended,
+  // so that a checkpoint saved there restarts on the same zero bits; the step to the data's end is
+  // computed beside the decoder's step and chosen last, to keep the choice off the bit-pointer loop
+  logic        past;
+  logic [7:0]  total_data;
+  logic [3:0]  crossed_data;
+
+  assign past = ended_q && remain[8];
+  assign total_data = {5'd0, bit_q} + {1'b0, avail_q[6:0]};
+  assign crossed_data = total_data[6:3];
 
   // bytes advanced, stuffing included, for every count of crossed bytes, so that the amount
   // only picks one
@@ -224,12 +229,21 @@ module pjd_lane_bits (
       if (skipping) begin
         skip_q <= '0;
       end
-      bit_q <= total[2:0];
-      stuffed_q <= stuffed_joined >> crossed;
       head_q <= head_q + 22'(adv_q);
-      adv_q <= advance[crossed];
-      if (crossed != 4'd0) begin
-        last_q <= stuffed_joined[crossed - 4'd1];
+      if (past) begin
+        bit_q <= total_data[2:0];
+        stuffed_q <= stuffed_joined >> crossed_data;
+        adv_q <= advance[crossed_data];
+        if (crossed_data != 4'd0) begin
+          last_q <= stuffed_joined[crossed_data - 4'd1];
+        end
+      end else begin
+        bit_q <= total[2:0];
+        stuffed_q <= stuffed_joined >> crossed;
+        adv_q <= advance[crossed];
+        if (crossed != 4'd0) begin
+          last_q <= stuffed_joined[crossed - 4'd1];
+        end
       end
     end
   end
