@@ -41,7 +41,9 @@ foreach net [$block getNets] {
 
 # repair
 global_route -start_incremental
-set setup_margin [setting ECO_SETUP_MARGIN $setup_margin]
+# the hand-off's maximum-RC extraction reads about 0.22 ns less setup slack at the slow corner than the
+# flow's own, so the last repair keeps a quarter of a nanosecond in hand
+set setup_margin [setting ECO_SETUP_MARGIN 0.25]
 set hold_margin [setting ECO_HOLD_MARGIN $hold_margin]
 # sign-off extracts with 12% more capacitance at the slow corner than the flow's rules, so slew and load
 # keep a fifth of their limits in hand here

@@ -68,12 +68,17 @@ check-gds-merge-fault: $(SC_LEF)
 	@echo "expected failure seen"
 
 # picture of the units, SRAMs and pins, named after the layout run
-LAYOUT_RUN ?= rt-9
+LAYOUT_RUN ?= rt-12
 layout_picture = $(PYTHON) scripts/layout_picture.py --def $(PNR_DIR)/8_eco.def --lef $(SC_LEF) $(MACRO_LEFS) \
 	--run $(LAYOUT_RUN) --out
 
 $(PNR_DIR)/layout.png: $(PNR_DIR)/8_eco.def $(SC_LEF) scripts/layout_picture.py
 	$(layout_picture) 1600:$@
+
+# the README's picture and its larger copy
+.PHONY: picture
+picture: $(PNR_DIR)/8_eco.def $(SC_LEF) scripts/layout_picture.py
+	$(layout_picture) 480:doc/layout.png 1600:doc/layout_large.png
 
 # clocks at both corners, one a session
 CLOCK_DB ?= $(PNR_DIR)/8_eco.odb
@@ -143,7 +148,7 @@ HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 
-# layout to hand off, as its path without the extension (HANDOFF_LAYOUT=build/eco/pnr/eco for release 1.1)
+# layout to hand off, as its path without the extension
 # it is read as it stands and never rebuilt here, so a signed-off database is handed off unchanged
 HANDOFF_LAYOUT ?= $(PNR_DIR)/8_eco
 HANDOFF_DB ?= $(HANDOFF_LAYOUT).odb
