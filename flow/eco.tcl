@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set reports [stage_reports 8_eco]
 
 # parasitics
-# sign-off's own extraction when it is given, one file a corner, else the flow's
+# the hand-off's extraction when it is given, one file a corner, else the flow's
 set spef_slow [setting SPEF_SLOW ""]
 set spef_fast [setting SPEF_FAST ""]
 if {$spef_slow ne "" && $spef_fast ne ""} {
@@ -41,9 +41,8 @@ foreach net [$block getNets] {
 
 # repair
 global_route -start_incremental
-# the hand-off's maximum-RC extraction reads about 0.22 ns less setup slack at the slow corner than the
-# flow's own, so the last repair keeps a quarter of a nanosecond in hand
-set setup_margin [setting ECO_SETUP_MARGIN 0.25]
+# the round times on the hand-off's extraction, and the nets that it changes are routed again after it
+set setup_margin [setting ECO_SETUP_MARGIN 0.10]
 set hold_margin [setting ECO_HOLD_MARGIN $hold_margin]
 # sign-off extracts with 12% more capacitance at the slow corner than the flow's rules, so slew and load
 # keep a fifth of their limits in hand here

@@ -35,9 +35,21 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sp
 		$(PNR_DIR)/6_route.odb $(PNR_DIR)/reports/6_route/gate.txt flow/finish.tcl $(BACK_SCRIPTS)
 	$(call pnr_stage,7_final,finish)
 
-# a scripted round of repair on the final database
-$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def &: $(PNR_DIR)/final.odb $(PNR_DIR)/reports/7_final/gate.txt flow/eco.tcl $(BACK_SCRIPTS)
-	$(call pnr_stage,8_eco,eco)
+# a scripted round of repair on the final database, each corner timed on the final database as the
+# hand-off extracts it (maximum RC at slow, minimum RC at fast), in a session of its own
+FINAL_CORNERS := $(PNR_DIR)/final_corners
+$(FINAL_CORNERS)/done: $(PNR_DIR)/final.odb flow/handoff_spef.tcl
+	rm -rf $(FINAL_CORNERS)
+	mkdir -p $(FINAL_CORNERS)
+	$(pnr_env) HANDOFF_DB=$< HANDOFF_DIR=$(FINAL_CORNERS) CAP_SCALE="$(subst =, ,$(HANDOFF_CAP_SCALE))" \
+	    $(router_run) -log $(FINAL_CORNERS)/spef.log flow/handoff_spef.tcl
+	rm -rf $(FINAL_CORNERS)/work
+	touch $@
+
+$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def &: $(PNR_DIR)/final.odb $(PNR_DIR)/reports/7_final/gate.txt flow/eco.tcl \
+		$(FINAL_CORNERS)/done $(BACK_SCRIPTS)
+	SPEF_SLOW=$$(echo $(FINAL_CORNERS)/pjd_slow_*.spef) SPEF_FAST=$$(echo $(FINAL_CORNERS)/pjd_fast_*.spef) \
+	    $(call pnr_stage,8_eco,eco)
 
 # each stage stops the flow on its failed checks, unless signoff/pending lists them
 $(PNR_DIR)/reports/5_cts/gate.txt: $(PNR_DIR)/5_cts.odb scripts/flow_gate.py $(PENDING)
