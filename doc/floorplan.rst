@@ -39,7 +39,7 @@ die area (limit 7.0 mm2)              6.922 mm2           7.00 mm2
 lane U width (core less two shelves)  1,641 um
 ====================================  ==================  ==============
 
-The ceiling column is the largest cell area that keeps the die within 7.0 mm2, the limit before the outline was frozen. The frozen outline holds the die to 6.95 mm2 (6.949 mm2 from the frozen netlist), and the floorplan script stops with an error when the die passes that limit, when the core is narrower than two shelves, or when the east shelf leaves less than two channel heights for the hubs.
+The ceiling column is the largest cell area that keeps the die within 7.0 mm2, the limit before the outline was frozen. The frozen outline holds the die to 6.95 mm2 (6.949 mm2 from the frozen netlist), and the floorplan script stops with an error when the die passes that limit, when the core is narrower than two shelves, or when the east shelf leaves less than two channel heights for the hubs. From release 1.2 on, the floorplan takes release 1.0's die of 3,225.12 by 2,154.60 um (``frozen_die`` in flow/settings.tcl) instead of the one that the target gives, which for release 1.2's cells would be 6.965 mm2, and places every signal pin where release 1.0 has it (flow/frozen_pins.tcl, written by ``make frozen-pins`` from release 1.0's placed DEF). Release 1.2's cells then fill 66.4% of the core at the floorplan, within the floorplan check's point of the target.
 
 Shelves and channels
 ====================
