@@ -82,12 +82,6 @@ clock_tree_synthesis -clk_nets [$sram_net getName] -buf_list $tree_buffers -root
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# long clock wires
-# a leaf cluster can hold a register far from the others: in rt-12 one leaf of four registers reached 420 um
-# from its buffer, for 329 ps of clock slew at the typical corner and 0.78 ns of skew at a port register
-repair_clock_nets -max_wire_length 200
-estimate_parasitics -placement
-
 # advances and balance
 trim_clocks
 
