@@ -61,7 +61,11 @@ puts "cts: [llength $sram_pins] macro clock sinks taken off $sram_source_name"
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_buffer sg13g2_buf_16
 set cluster_size 8
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_size $cluster_size
+# a cluster may span at most 100 um: without a bound one leaf of four registers reached 420 um from its
+# buffer in rt-12 (329 ps of clock slew at the typical corner, 0.78 ns of skew at a port register)
+set cluster_diameter 100
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
