@@ -94,7 +94,12 @@ set route_seed 7
 set diode sg13g2_antennanp
 set_thread_count $route_threads
 detailed_route -output_drc $reports/drc.rpt -or_seed $route_seed -droute_end_iter 64 -verbose 1
-# rerouted long nets can break the antenna rules again
+# rerouted long nets can break the antenna rules again; sign-off adds the lower layers' area to a layer's
+# cumulative ratio where the router does not (230 against the router's 185 on an SRAM address net in
+# so-23), so the margin is kept whether or not the router sees a violation
+if {[repair_antennas $diode -ratio_margin 30] > 0} {
+    detailed_route -output_drc $reports/drc.rpt -or_seed $route_seed -droute_end_iter 64 -verbose 1
+}
 for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
     repair_antennas $diode -ratio_margin 30
     detailed_route -output_drc $reports/drc.rpt -or_seed $route_seed -droute_end_iter 64 -verbose 1
