@@ -155,7 +155,7 @@ The limiting lines of the fast corner, from ``make clock-phase`` on rt-9:
   ctl_clk moved by +0.204 ns: worst crossing slack +0.000 ns
   ctl_clk moved by -0.171 ns: worst crossing slack +0.000 ns
 
-The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes, for release 1.0. On release 1.1 (ECO run eco-10, flow extraction) the same computation gives 0.169 ns early and 0.205 ns late at the fast corner, and 0.644 ns early and 0.476 ns late at the slow corner, in both modes, so release 1.1 wants ctl_clk between 0.169 ns before and 0.205 ns after core_clk. On release 1.2 (layout run rt-12, flow extraction, ``make clock-phase``) it gives 0.168 ns early and 0.214 ns late at the fast corner, and 0.684 ns early and 0.445 ns late at the slow corner, in both modes, so release 1.2 wants ctl_clk between 0.168 ns before and 0.214 ns after core_clk. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
+The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes, for release 1.0. On release 1.1 (ECO run eco-10, flow extraction) the same computation gives 0.169 ns early and 0.205 ns late at the fast corner, and 0.644 ns early and 0.476 ns late at the slow corner, in both modes, so release 1.1 wants ctl_clk between 0.169 ns before and 0.205 ns after core_clk. On release 1.2 (layout run rt-14, flow extraction, ``make clock-phase``) it gives 0.148 ns early and 0.185 ns late at the fast corner, and 0.583 ns early and 0.445 ns late at the slow corner, in both modes, so release 1.2 wants ctl_clk between 0.148 ns before and 0.185 ns after core_clk. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
 
 Timing correlation
 ==================
@@ -264,7 +264,7 @@ chain  input            output            flops  clocks
 7      ``scan_in[7]``   ``scan_out[7]``   3,375  core_clk
 =====  ===============  ================  =====  ======================================
 
-Lengths are from the stitching report of the rt-9 placement (27,049 flops in all), and rt-8 gave the same range. In release 1.2 (rt-12) every chain holds 3,391 flops (27,128 in all), with the same 251 ctl_clk flops at the head of chain 0. Chain 0 steps from ctl_clk flops into core_clk flops without a lockup latch, so this step depends on the two clock pins carrying the same edge, within the phase tolerance above.
+Lengths are from the stitching report of the rt-9 placement (27,049 flops in all), and rt-8 gave the same range. In release 1.2 (rt-14) every chain holds 3,391 flops (27,128 in all), with the same 251 ctl_clk flops at the head of chain 0. Chain 0 steps from ctl_clk flops into core_clk flops without a lockup latch, so this step depends on the two clock pins carrying the same edge, within the phase tolerance above.
 
 =============================  ======================================  ================
 input                          shift                                   functional

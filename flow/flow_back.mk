@@ -80,7 +80,7 @@ check-gds-merge-fault: $(SC_LEF)
 	@echo "expected failure seen"
 
 # picture of the units, SRAMs and pins, named after the layout run
-LAYOUT_RUN ?= rt-12
+LAYOUT_RUN ?= rt-14
 layout_picture = $(PYTHON) scripts/layout_picture.py --def $(PNR_DIR)/8_eco.def --lef $(SC_LEF) $(MACRO_LEFS) \
 	--run $(LAYOUT_RUN) --out
 

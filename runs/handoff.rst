@@ -378,21 +378,22 @@ One corner a session
 
 The log of the rt-10 hand-off shows the same recipe line, ``CORNER=$corner ... -log build/handoff/work/views_$corner.log flow/handoff.tcl``, inside the loop over the corners. The fast model carries fast delays. Its core_clk tree paths run from 0.564 to 1.134 ns, against 1.353 to 2.614 ns in the slow model (eco-7), and ``check-handoff`` matched both to their own corner's block within 1 ps.
 
-Release 1.2 (rt-12)
+Release 1.2 (rt-14)
 ===================
 
-``make gds``, ``make handoff`` and ``make check-handoff`` ran in the working copy on rt-12, whose DEF (sha256 d6d46e7f...) equals the one that the clean ``make signoff`` of so-22 rebuilt. Every check passed but one:
+``make gds``, ``make handoff`` and ``make check-handoff`` ran in the working copy on rt-14, whose DEF has sha256 3b952ad7...; so-24 rebuilt the layout from a clean build folder at the same commit. Every check passed:
 
 ::
 
   pass  size: LEF 3225.120 x 2154.600 um, die 3225.120 x 2154.600 um
-  pass  pin shape: 345 of 345 as in the DEF
-  pass  nets: 223201 nets with parasitics, 223201 in 8_eco.spef
-  pass  constraints func slow: worst setup 0.0901 own, 0.0901 delivered
-  pass  constraints func fast: worst hold 0.0787 own, 0.0405 delivered, at the output port path of +0.0405
-  FAIL  model slow: 343 ports, the model within 0.0327 ns of the block (at most 0.03); outside: m_axi_araddr[10] setup -0.0317, ...
-  pass  model fast: 343 ports, the model within 0.0190 ns of the block (at most 0.03)
+  pass  abstract: 0 checks failed, 423446 instances and 11288598 points read
+  pass  nets: 223241 nets with parasitics, 223241 in 8_eco.spef
+  pass  constraints func slow: worst setup 0.1010 own, 0.1010 delivered
+  pass  constraints func fast: worst hold 0.0439 own, 0.0012 delivered, at the output port path of +0.0012
+  pass  model slow: 343 ports, the model within 0.0243 ns of the block (at most 0.03)
+  pass  model fast: 343 ports, the model within 0.0147 ns of the block (at most 0.03)
+  pass  timing views: 0 checks failed
 
-The outline and the 345 signal pins equal release 1.0's, so the abstract differs from release 1.0's only in its obstructions. The delivered views meet setup (+0.090 ns at slow) and hold (+0.041 ns at fast) in both modes. The slow Liberty model is pessimistic by up to 0.0327 ns on the ``m_axi_araddr`` outputs, over the bound of 0.03 ns, so ``make check-handoff`` fails on that item; it stands as a listed miss. Clock insertion in the models agrees with the clock report: core_clk 1.427 to 4.395 ns at slow and 0.600 to 1.760 ns at fast with drivers and derates, ctl_clk 2.383 to 2.441 ns and 0.995 to 1.025 ns. On this extraction four SRAM clock pins run up to 1.007 ns ahead of the mean register arrival at slow, against the tree's target of 0.90 to 1.00 ns that the clock check judges on the flow's extraction (a note of the check).
+The outline and the 345 signal pins equal release 1.0's, so the abstract differs from release 1.0's only in its obstructions. The delivered views meet setup (+0.101 ns at slow) and hold in both modes; at the fast corner the delivered constraints leave an output port path +0.0012 ns of hold, where the block's own constraints give +0.044 ns. Capacitance is 2,179.049 pF at slow and 1,712.110 pF at fast on 223,241 nets. Clock insertion in the models agrees with the clock report: core_clk 1.283 to 2.514 ns at slow and 0.546 to 1.082 ns at fast with drivers and derates, ctl_clk 2.274 to 2.320 ns and 0.950 to 0.968 ns. ``make check-handoff-fault`` then ran on the same views (below).
 
-Before the flow's last repair timed each corner on the hand-off's extraction, the delivered views of the same placement missed setup at slow by 0.039 ns on 8 endpoints (repair to +0.25 ns on the flow's extraction), and with a margin of 0.05 ns by 0.0012 ns; the margin of 0.10 ns gives the figures above.
+On rt-12, before the tree's clusters were bounded, the same checks gave +0.090 ns of setup at slow on the delivered views and a slow model 0.0327 ns pessimistic on the ``m_axi_araddr`` outputs, over the bound of 0.03 ns; the latest core_clk pin was 4.395 ns at slow, a register at the end of a 420 um leaf wire. Before the flow's last repair timed each corner on the hand-off's extraction, the delivered views of the same placement missed setup at slow by 0.039 ns on 8 endpoints (repair to +0.25 ns on the flow's extraction), and with a margin of 0.05 ns by 0.0012 ns.
