@@ -227,3 +227,53 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - 0
      - -
      - eco.rst
+   * - eco-17
+     - 7dc7142 with a working-copy change
+     - the bit reader's mend as an ECO on release 1.0's database: the cone derivation stopped on four roots named one bit off, and would have rebuilt 1,536 register inputs that the mend does not touch (not used)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco.rst
+   * - rt-12a to rt-12d
+     - working copy on 7dc7142 to 8a2a0f0
+     - release 1.2 trials: pins by connectivity, frozen outline and pins, the position step chosen last, repair margin on the flow's extraction
+     - +0.03 to +0.31 (flow)
+     - 0
+     - +0.05 to +0.09 (flow)
+     - 0
+     - 0
+     - -
+     - release_1_2.rst
+   * - rt-12
+     - 75d6ee0
+     - release 1.2 from its RTL in release 1.0's outline and pins, last repair on the hand-off's extraction; DEF d6d46e7f..., rebuilt by so-22, which failed clocks
+     - +0.26 (flow), +0.090 (delivered views), met (so-22)
+     - 0
+     - +0.08 (flow), met (so-22)
+     - 0
+     - 0
+     - -
+     - release_1_2.rst, signoff_runs.rst, handoff.rst
+   * - rt-13
+     - 732176d
+     - register tree clusters of at most 100 um; DEF f9c2d924..., rebuilt by so-23, which failed antenna on one SRAM address net
+     - +0.32 (flow)
+     - 0
+     - +0.07 (flow)
+     - 0
+     - 0
+     - -
+     - release_1_2.rst, signoff_runs.rst
+   * - rt-14
+     - a2b2b97
+     - release 1.2: antenna margin kept in the last round; DEF 3b952ad7..., rebuilt by so-24 and by CI; hand-off views
+     - +0.32 (flow), +0.101 (delivered views)
+     - 0
+     - +0.07 (flow)
+     - 0
+     - 0
+     - -
+     - release_1_2.rst, signoff_runs.rst, handoff.rst
