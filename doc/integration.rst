@@ -264,7 +264,7 @@ chain  input            output            flops  clocks
 7      ``scan_in[7]``   ``scan_out[7]``   3,375  core_clk
 =====  ===============  ================  =====  ======================================
 
-Lengths are from the stitching report of the rt-9 placement (27,049 flops in all), and rt-8 gave the same range. In release 1.2 (rt-14) every chain holds 3,391 flops (27,128 in all), with the same 251 ctl_clk flops at the head of chain 0. Chain 0 steps from ctl_clk flops into core_clk flops without a lockup latch, so this step depends on the two clock pins carrying the same edge, within the phase tolerance above.
+Lengths are from the stitching report of the rt-9 placement (27,049 flops in all), and rt-8 gave the same range. In release 1.2 (rt-14) the chains hold 3,386 to 3,392 flops (27,130 in all), with the same 251 ctl_clk flops at the head of chain 0. Chain 0 steps from ctl_clk flops into core_clk flops without a lockup latch, so this step depends on the two clock pins carrying the same edge, within the phase tolerance above.
 
 =============================  ======================================  ================
 input                          shift                                   functional

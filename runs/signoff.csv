@@ -1,18 +1,18 @@
 name,figure,value
 pjd,bench_block_cycles,64
-pjd,cell_area_um2,3.62926e+06
+pjd,cell_area_um2,3.66062e+06
 pjd,core_area_um2,6.90797e+06
 pjd,die_area_um2,6.94884e+06
 pjd,excepted_endpoints,8
 pjd,exceptions,5
-pjd,hold_slack_ns,0.076977
+pjd,hold_slack_ns,0.092384
 pjd,max_delays_ns,8
 pjd,period_ns,8
-pjd,power_mw,146.016
-pjd,setup_slack_ns,0.401209
-pjd,synth_cells,190037
-pjd,timed_endpoints,136450
-pjd,wire_length_um,1.20528e+07
+pjd,power_mw,148.758
+pjd,setup_slack_ns,0.430039
+pjd,synth_cells,191541
+pjd,timed_endpoints,136867
+pjd,wire_length_um,1.22961e+07
 pjd_eco,bench_block_cycles,64
 pjd_eco,cell_area_um2,3.66361e+06
 pjd_eco,core_area_um2,6.90797e+06
