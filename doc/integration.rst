@@ -4,7 +4,7 @@ Integration notes
 
 Cuesta-PJD is delivered as one flat hard block with its GDS, abstract LEF and routed netlist, Liberty models and SPEF for the slow and fast corners, the constraints of each mode at each corner, and the result of the cell-list check. This document gives what the chip must provide around it.
 
-Release 1.1 keeps every read of the read master inside the file (the interface's Reads section). It was made as a functional ECO on the routed database of release 1.0 (ECO run eco-10, runs/eco.rst), so outline, pins, pin order, supply, macros and every release cell keep their places, and its hand-off views are written by the same targets with ``HANDOFF_LAYOUT=build/eco/pnr/eco``. Where a figure below differs between the releases, both are given. Release 1.0 is layout rt-10, which sign-off run so-6 passed. Its routed DEF and netlist are those of rt-9 (commit 65c4f44), which was rebuilt from the same inputs as rt-8, the layout of sign-off run so-5 (commit 5e1d5b1), and gives the same stage figures. Each figure names the run that made it.
+The delivered release is 1.2, which is layout run rt-14 and was signed off in sign-off run so-24 at commit a2b2b97. It is laid out in release 1.0's outline with release 1.0's signal pins, so it takes release 1.0's place in the chip. Every figure below is release 1.2's unless it names a run of another release, and each figure names the run that made it. Release 1.0 is layout rt-10, signed off in so-6 at commit 0c31498, whose routed DEF and netlist are those of rt-9. Release 1.1 (ECO run eco-16 on release 1.0's database, delivered from commit 3481dba) was not signed off, because sign-off's equiv check left unchanged decoder registers undecided (so-21).
 
 Views
 =====
@@ -26,12 +26,12 @@ file                                        content
 
 Each SPEF must be read with the Liberty models and constraints of its own corner, the maximum RC file with the slow corner and the minimum RC file with the fast corner. Neither file is meant for the other corner. Both come from one extraction of the routed database with the kit's OpenRCX rules and the cut resistances that sign-off sets. The rules are nominal only, so maximum and minimum RC take their capacitance times 1.12 and 0.88, and the two files differ only in their capacitance unit (1.12 and 0.88 pF). The Liberty models and the port budgets of each corner were written on that corner's SPEF.
 
-In the hand-off of rt-10 the two files hold 2,123 pF at maximum RC and 1,668 pF at minimum RC. That is 3.3% more than sign-off's own extraction of the same layout in so-6 (2,055 and 1,615 pF), because the router's extractor and sign-off's differ, so timing on the delivered files is slightly pessimistic against sign-off's. The comparison is in the hand-off record, and its effect on timing in Timing correlation.
+In the hand-off of rt-14 the two files hold 2,179.0 pF at maximum RC and 1,712.1 pF at minimum RC. That is 3.3% more than sign-off's own extraction of the same layout, whose wire capacitance so-24 reports as 2,110.4 and 1,658.2 pF, because the router's extractor and sign-off's differ. Timing on the delivered files is therefore slightly pessimistic against sign-off's. Release 1.0's files (rt-10) lie 3.3% above so-6's in the same way. The net-by-net comparison of rt-10 is in the hand-off record, and the effect on timing in Timing correlation.
 
 Outline and layers
 ==================
 
-The block is a rectangle of 3,225.12 by 2,154.60 um (6.949 mm2 in so-6) with its origin at the lower-left corner (0, 0). The core is inset by 3.84 um (8 sites) at the west and east edges and by 3.78 um (1 row) at the south and north edges, so rows and tracks inside the block start on whole sites and rows from the origin.
+The block is a rectangle of 3,225.12 by 2,154.60 um (6.949 mm2) with its origin at the lower-left corner (0, 0). The core is inset by 3.84 um (8 sites) at the west and east edges and by 3.78 um (1 row) at the south and north edges, so rows and tracks inside the block start on whole sites and rows from the origin.
 
 ==========  ================================================  =====================
 layer       use inside the block                              chip over the block
@@ -78,18 +78,18 @@ The chip's grid crosses the block on TopMetal2 and lands on every strap with Top
 Power
 =====
 
-==================================================  ========================================================  =========
+==================================================  ========================================================  ==========
 figure                                              value                                                     source
-==================================================  ========================================================  =========
-power on the workload, typical corner (1.20 V)      146.0 mW (120.3 internal, 25.7 switching, 0.05 leakage)   so-5
-static drop inside the block, VDD                   0.076%                                                    so-5
-static drop inside the block, VSS                   0.089% (1.06 mV)                                          so-5
+==================================================  ========================================================  ==========
+power on the workload, typical corner (1.20 V)      148.8 mW (121.9 internal, 26.8 switching, 0.05 leakage)   so-24
+static drop inside the block, VDD                   0.073% (0.87 mV)                                          so-24
+static drop inside the block, VSS                   0.061% (0.74 mV)                                          so-24
 limit a rail                                        3% of 1.20 V, 36 mV                                       specification
-left to the chip's grid, VDD                        2.92%, 35.0 mV                                            from so-5
-left to the chip's grid, VSS                        2.91%, 34.9 mV                                            from so-5
-==================================================  ========================================================  =========
+left to the chip's grid, VDD                        2.93%, 35.1 mV                                            from so-24
+left to the chip's grid, VSS                        2.94%, 35.3 mV                                            from so-24
+==================================================  ========================================================  ==========
 
-The workload is the bench's sustained run (a four-scan image at read latency 40, one block every 64 cycles). Its activity comes from a simulation without cell delays, so glitch power is not included. The power of so-5 corresponds to a mean current of about 122 mA at 1.20 V.
+The workload is the bench's sustained run (a four-scan image at read latency 40, one block every 64 cycles). Its activity comes from a simulation without cell delays, so glitch power is not included. The power of so-24 corresponds to a mean current of about 124 mA at 1.20 V. Release 1.0 took 146.0 mW, with a static drop of 0.076% on VDD and 0.089% on VSS (so-5).
 
 Sign-off computed the static drop at the typical corner's 1.20 V, with every TopMetal1 pin shape held at the supply. The drop of the chip's grid from the bumps to the pins adds to the block's own, so the chip's share of the 3% is the limit less the block's figure, as in the table. The drop along a strap between the chip's vias is not in the block's figure and counts against the chip's share.
 
@@ -108,70 +108,67 @@ The two clocks are synchronous and every path between them is timed. The chip mu
 Insertion delay
 ---------------
 
-Insertion delay is the mean arrival at the register clock pins with extracted wires and the 5% derates of the constraints, counted from an ideal edge at the input of the ``sg13g2_buf_4`` that the constraints put ahead of each clock pin. The clock report (``scripts/clock_report.tcl``, one timer session a corner) measured it on rt-9 with the flow's extraction at nominal RC (``make check-clocks``), where the slow corner matches the figures recorded for rt-8 after so-5, and on rt-10 with the delivered parasitics (``make check-handoff``).
+Insertion delay is the mean arrival at the register clock pins with extracted wires and the 5% derates of the constraints, counted from an ideal edge at the input of the ``sg13g2_buf_4`` that the constraints put ahead of each clock pin. The clock report (``scripts/clock_report.tcl``, one timer session a corner) measured it on the delivered parasitics of each layout (``make check-handoff``), maximum RC at slow and minimum RC at fast.
 
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
-figure (ns)            slow, rt-9      fast, rt-9      slow, rt-10     fast, rt-10     slow, eco-10    fast, eco-10
-                       nominal RC      nominal RC      maximum RC      minimum RC      maximum RC      minimum RC
+figure (ns)            slow, rt-14     fast, rt-14     slow, rt-10     fast, rt-10     slow, eco-10    fast, eco-10
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
-core_clk insertion     2.363           1.096           2.433           1.060           2.436           1.062
-core_clk range         2.274 to 2.566  1.050 to 1.185  2.344 to 2.655  1.017 to 1.141  2.347 to 2.655  1.019 to 1.141
-ctl_clk insertion      2.288           0.997           2.321           0.980           2.324           0.981
-ctl_clk range          2.281 to 2.299  0.985 to 1.003  2.314 to 2.332  0.969 to 0.987  2.316 to 2.335  0.970 to 0.989
-ctl_clk less core_clk  -0.074          -0.099          -0.111          -0.080          -0.112          -0.081
-SRAM clock advance     0.918 to 0.980  0.451 to 0.488  0.943 to 1.012  0.436 to 0.469  0.946 to 1.015  0.438 to 0.471
+core_clk insertion     2.275           0.977           2.433           1.060           2.436           1.062
+core_clk range         2.177 to 2.514  0.935 to 1.082  2.344 to 2.655  1.017 to 1.141  2.347 to 2.655  1.019 to 1.141
+ctl_clk insertion      2.287           0.955           2.321           0.980           2.324           0.981
+ctl_clk range          2.274 to 2.320  0.950 to 0.968  2.314 to 2.332  0.969 to 0.987  2.316 to 2.335  0.970 to 0.989
+ctl_clk less core_clk  +0.012          -0.023          -0.111          -0.080          -0.112          -0.081
+SRAM clock advance     0.960 to 0.992  0.408 to 0.431  0.943 to 1.012  0.436 to 0.469  0.946 to 1.015  0.438 to 0.471
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 
-The rt-10 columns are those of release 1.0's delivered views and the eco-10 columns those of release 1.1's. core_clk reaches 26,798 registers in release 1.0 and 26,878 in release 1.1, and ctl_clk 251 in both. The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
+core_clk reaches 26,879 registers in release 1.2, and ctl_clk 251. The rt-10 columns are those of release 1.0's delivered views (26,798 core_clk registers). The eco-10 columns are those of the ECO run before the closing step that gives release 1.1's delivered layout eco-16 (26,878 core_clk registers), and the clock report was not run on eco-16 itself. The nine SRAMs hang on an early branch of core_clk, so their clock pins lead the registers by the advance given.
 
-The Liberty models give the clock-tree range from the pin itself, without the driver and without derates, so their figures are lower, most of all on ctl_clk, whose pin carries 0.096 pF in the slow model of rt-10. That model gives ctl_clk 2.105 to 2.151 ns, against 2.314 to 2.332 ns in the rt-10 column. The comparison is in the hand-off record.
+The Liberty models give the clock-tree range from the pin itself, without the driver and without derates, so their figures are lower, most of all on ctl_clk. The slow model of rt-14 gives ctl_clk 2.050 to 2.130 ns, against 2.274 to 2.320 ns in the rt-14 column. The comparison is in the hand-off record.
 
 Phase tolerance
 ---------------
 
 The phase error is the time by which the ctl_clk edge at its pin follows the core_clk edge at its pin. A late ctl_clk takes hold slack from the paths launched by core_clk and captured by ctl_clk, and setup slack from the paths launched by ctl_clk and captured by core_clk. An early ctl_clk takes setup slack from the first group and hold slack from the second. The tolerance is the smallest of the slacks that each direction consumes. ``make clock-phase`` computes it with ``scripts/clock_phase.tcl`` on the routed database with its SPEF, in both modes at both corners, and then moves ctl_clk by each bound (``set_clock_latency -source``) to check that the limiting slack comes to zero.
 
-Worst slacks of the register paths between the clocks on rt-9, functional mode (ns):
+Worst slacks of the register paths between the clocks on rt-14, functional mode, with the flow's extraction (ns):
 
 =======================  =====  ======  ======
 paths                    check  slow    fast
 =======================  =====  ======  ======
-core_clk to ctl_clk      setup  +4.978  +6.507
-core_clk to ctl_clk      hold   +0.473  +0.204
-ctl_clk to core_clk      setup  +3.778  +6.126
-ctl_clk to core_clk      hold   +0.644  +0.171
-ctl_clk late, at most            0.473   0.204
-ctl_clk early, at most           0.644   0.171
+core_clk to ctl_clk      setup  +4.996  +6.561
+core_clk to ctl_clk      hold   +0.445  +0.185
+ctl_clk to core_clk      setup  +4.037  +6.240
+ctl_clk to core_clk      hold   +0.583  +0.148
+ctl_clk late, at most            0.445   0.185
+ctl_clk early, at most           0.583   0.148
 =======================  =====  ======  ======
 
-The limiting lines of the fast corner, from ``make clock-phase`` on rt-9:
+The limiting lines of the fast corner, from ``make clock-phase`` on rt-14:
 
 ::
 
   phase between ctl_clk and core_clk at fast, pjd_func.sdc, extracted wires
-  core_clk to ctl_clk  hold    +0.204 ns  u_bridge.core_armed_q$_DFF_P_/Q -> u_bridge.busy_q$_DFFE_PN0P_/D
-  ctl_clk  to core_clk hold    +0.171 ns  u_regs.base_y_q[20]$_SDFFE_PP0P_/Q -> u_bridge.base_y_q[20]$_DFFE_PN0P_/D
-  ctl_clk may arrive 0.204 ns late or 0.171 ns early against core_clk
-  ctl_clk moved by +0.204 ns: worst crossing slack +0.000 ns
-  ctl_clk moved by -0.171 ns: worst crossing slack +0.000 ns
+  core_clk to ctl_clk  hold    +0.185 ns  u_bridge.end_error_q[3]$_SDFFE_PP0P_/Q -> u_bridge.done_event_q$_DFF_PN0_/D
+  ctl_clk  to core_clk hold    +0.148 ns  u_regs.src_addr_q[5]$_SDFFE_PP0P_/Q -> u_bridge.src_addr_q[5]$_DFFE_PN0P_/D
+  ctl_clk may arrive 0.185 ns late or 0.148 ns early against core_clk
+  ctl_clk moved by +0.185 ns: worst crossing slack +0.000 ns
+  ctl_clk moved by -0.148 ns: worst crossing slack +0.000 ns
 
-The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.171 ns before and 0.204 ns after core_clk at its pin, in both modes, for release 1.0. On release 1.1 (ECO run eco-10, flow extraction) the same computation gives 0.169 ns early and 0.205 ns late at the fast corner, and 0.644 ns early and 0.476 ns late at the slow corner, in both modes, so release 1.1 wants ctl_clk between 0.169 ns before and 0.205 ns after core_clk. On release 1.2 (layout run rt-14, flow extraction, ``make clock-phase``) it gives 0.148 ns early and 0.185 ns late at the fast corner, and 0.583 ns early and 0.445 ns late at the slow corner, in both modes, so release 1.2 wants ctl_clk between 0.148 ns before and 0.185 ns after core_clk. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
+The shift constraints give the same hold slacks and bounds. The chip must therefore deliver ctl_clk at its pin between 0.148 ns before and 0.185 ns after core_clk at its pin, in both modes. The same computation allows release 1.0 (rt-9) 0.171 ns early and 0.204 ns late, and release 1.1 (eco-10) 0.169 ns early and 0.205 ns late. This tolerance is in addition to the clock uncertainty of the constraints (0.25 ns setup, 0.05 ns hold), which is already taken out of the slacks. Both bounds are set by hold at the fast corner.
 
 Timing correlation
 ==================
 
-A chip-level run that times the block from the delivered netlist and SPEF should reproduce the hand-off figures below, which the router's timer gives on the delivered views. The Liberty models give the block's port slacks within 0.02 ns, apart from the reset inputs (the hand-off record, Liberty). Sign-off's own figures are higher and will not be reproduced at the chip level.
+A chip-level run that times the block from the delivered netlist and SPEF should reproduce the hand-off figures below, which the router's timer gives on the delivered views. The Liberty models of rt-14 give the block's port slacks within 0.0243 ns at slow and 0.0147 ns at fast, apart from the reset inputs (the hand-off record, Release 1.2). Sign-off's own figures are higher and will not be reproduced at the chip level.
 
-=================  ==============  ==============  ===============  ==============  ===============
-figure (ns)        rt-10 hand-off  so-6 (rt-10)    eco-10 hand-off  so-13 (eco-10)  eco-16 hand-off
-=================  ==============  ==============  ===============  ==============  ===============
-setup, func, slow  +0.0373         +0.401          -0.0722          +0.317          +0.0273
-hold, func, fast   +0.0562         +0.077          +0.0561          +0.076          +0.0561
-=================  ==============  ==============  ===============  ==============  ===============
+=================  ==============  =============  ==============  ============  ===============
+figure (ns)        rt-14 hand-off  so-24 (rt-14)  rt-10 hand-off  so-6 (rt-10)  eco-16 hand-off
+=================  ==============  =============  ==============  ============  ===============
+setup, func, slow  +0.1010         +0.430         +0.0373         +0.401        +0.0273
+hold, func, fast   +0.0012         +0.092         +0.0562         +0.077        +0.0561
+=================  ==============  =============  ==============  ============  ===============
 
-eco-16 is eco-15 (equal to eco-10 but for one register's name) with the ECO stage's closing step on the routed wires, and its hand-off views meet setup and hold at both corners in both modes; a chip-level run on them should reproduce the last column. eco-16 has not been rebuilt by a clean ``make signoff`` yet, so release 1.1's signed-off figures are still eco-15's (so-15). The hand-offs are in the hand-off record, and eco-7's earlier figures in Release 1.1 ECO runs.
-
-The hand-off figures hold for the settings below. With the delivered constraints the worst hold at fast is an output port path, 0.3 ps below the +0.0565 ns that the mode's own constraints give (the hand-off record, Two-corner parasitics).
+The rt-14 hand-off figures are those that a chip-level run on release 1.2's views should reproduce. They hold for the settings below. With the delivered constraints the worst hold at fast is an output port path, where the port's budget leaves +0.0012 ns, whereas the mode's own constraints give +0.0439 ns on rt-14 (+0.0565 ns on rt-10). Every hand-off is in the hand-off record.
 
 =============  ===============================================================================
 setting        hand-off timing
@@ -254,17 +251,17 @@ The block is full scan. Every flop is a scan flop, and every clock gate is opene
 =====  ===============  ================  =====  ======================================
 chain  input            output            flops  clocks
 =====  ===============  ================  =====  ======================================
-0      ``scan_in[0]``   ``scan_out[0]``   3,382  251 ctl_clk flops first, then core_clk
-1      ``scan_in[1]``   ``scan_out[1]``   3,382  core_clk
-2      ``scan_in[2]``   ``scan_out[2]``   3,382  core_clk
-3      ``scan_in[3]``   ``scan_out[3]``   3,382  core_clk
-4      ``scan_in[4]``   ``scan_out[4]``   3,382  core_clk
-5      ``scan_in[5]``   ``scan_out[5]``   3,382  core_clk
-6      ``scan_in[6]``   ``scan_out[6]``   3,382  core_clk
-7      ``scan_in[7]``   ``scan_out[7]``   3,375  core_clk
+0      ``scan_in[0]``   ``scan_out[0]``   3,392  251 ctl_clk flops first, then core_clk
+1      ``scan_in[1]``   ``scan_out[1]``   3,392  core_clk
+2      ``scan_in[2]``   ``scan_out[2]``   3,392  core_clk
+3      ``scan_in[3]``   ``scan_out[3]``   3,392  core_clk
+4      ``scan_in[4]``   ``scan_out[4]``   3,392  core_clk
+5      ``scan_in[5]``   ``scan_out[5]``   3,392  core_clk
+6      ``scan_in[6]``   ``scan_out[6]``   3,392  core_clk
+7      ``scan_in[7]``   ``scan_out[7]``   3,386  core_clk
 =====  ===============  ================  =====  ======================================
 
-Lengths are from the stitching report of the rt-9 placement (27,049 flops in all), and rt-8 gave the same range. In release 1.2 (rt-14) the chains hold 3,386 to 3,392 flops (27,130 in all), with the same 251 ctl_clk flops at the head of chain 0. Chain 0 steps from ctl_clk flops into core_clk flops without a lockup latch, so this step depends on the two clock pins carrying the same edge, within the phase tolerance above.
+Lengths are from the stitching report of the rt-14 placement (27,130 flops in all). Release 1.0's chains (rt-9) hold 3,375 to 3,382 flops (27,049 in all). Chain 0 steps from ctl_clk flops into core_clk flops without a lockup latch, so this step depends on the two clock pins carrying the same edge, within the phase tolerance above.
 
 =============================  ======================================  ================
 input                          shift                                   functional
@@ -277,7 +274,7 @@ input                          shift                                   functiona
 
 In shift, the constraints give every data port 12 ns outside, 30% of the 40 ns period, on the clock of the port: ``scan_in[0]`` on ctl_clk, because it feeds the ctl_clk flops at the head of chain 0, and the other scan ports on core_clk. The tester therefore changes ``scan_in[k]`` no earlier than a rising edge and no later than 12 ns after it, and strobes ``scan_out[k]`` from 28 ns after an edge up to the next edge. As for every port, these times count from the mean clock arrival at the registers, so the insertion delay comes on top of them at the pins.
 
-``scan_en`` and ``test_mode`` are held constant in each mode's constraints, so sign-off does not time their changes. The layout flow times them as free core_clk inputs with 2.4 ns outside (30% of 8 ns), and rt-9 meets that at both corners. Change them no later than 30% of the tester period after a rising edge, as for the other ports in shift.
+``scan_en`` and ``test_mode`` are held constant in each mode's constraints, so sign-off does not time their changes. The layout flow times them as free core_clk inputs with 2.4 ns outside (30% of 8 ns), and rt-14 meets that at both corners in the flow's last stage. Change them no later than 30% of the tester period after a rising edge, as for the other ports in shift.
 
 ``test_mode`` bypasses both reset synchronizers. A multiplexer cell in each synchronizer then passes the raw reset pin to its domain in place of the third stage, so the domain's registers are cleared and released directly and asynchronously by the pin. The synchronizer flops keep running and sit on the chains like any other flop. The tester must hold both reset pins high while it shifts, or the chains are cleared. Change ``test_mode`` only while both reset pins are high and both synchronizers have left reset, so that the multiplexer output does not move. Capture (``scan_en`` low, ``test_mode`` high) is not a mode of its own in the constraints. At the tester's 25 MHz its register paths are covered by the functional mode, except for the paths from the reset pins through the bypass, which no mode times.
 
@@ -326,9 +323,8 @@ Not analysed
 - The router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing.
 - The drop of the chip's grid from the bumps to the TopMetal1 pins, dynamic drop and the current density of the straps were not analysed.
 - Power leaves out glitch power, since its activity comes from a simulation without cell delays.
-- In the release run so-6, sign-off's RTL-to-netlist check rests 2,694 of its 83,913 compare points (row-buffer SRAM data inputs) on 20,000 random cycles. The count varies from run to run, even on the identical netlists of rt-9 and rt-10: 2,701 in so-5 on rt-8 and 2,718 in the run on rt-9 before the release. Both that check and the project's own proof of the routed netlist hold ``scan_en`` and ``test_mode`` at 0, so no equivalence check covers the scan paths or the reset bypass. The scan shift simulation shifts through the chains with the resets held inactive.
+- In so-24, sign-off's RTL-to-netlist check rests 2,668 of its 84,156 compare points (row-buffer SRAM data inputs) on 20,000 random cycles. The count varies from run to run, even on identical netlists (2,694, 2,701 and 2,718 in three runs on release 1.0). Both that check and the project's own proof of the routed netlist hold ``scan_en`` and ``test_mode`` at 0, so no equivalence check covers the scan paths or the reset bypass. The scan shift simulation shifts through the chains with the resets held inactive.
 - Sign-off does not time changes of ``scan_en`` and ``test_mode``, capture with ``test_mode`` high, or the paths from the reset pins through the bypass.
 - The phase tolerance was computed at the slow and fast corners only, the two corners that the flow's timer sessions define.
-- In the Liberty models the setup arcs of ``core_rst_n`` and ``ctl_rst_n`` count from the clock pin, while the block bounds those inputs by a delay that leaves the clock latency out. The models therefore overstate the reset pins' setup slack by about the clock latency (2.23 ns on ``core_rst_n`` at slow in the hand-off of rt-10). The block's own figures, in the hand-off record, stand for them.
+- In the Liberty models the setup arcs of ``core_rst_n`` and ``ctl_rst_n`` count from the clock pin, while the block bounds those inputs by a delay that leaves the clock latency out. The models therefore overstate the reset pins' setup slack by about the clock latency (2.14 ns on ``core_rst_n`` at slow in the hand-off of rt-14). The block's own figures, in the hand-off record, stand for them.
 - In release 1.0, the bound on reads past the file rests on the fetch logic and was not measured in simulation.
-- Timed on its own delivered maximum-RC SPEF with its own constraints, release 1.1 as eco-10 and eco-15 missed setup at the slow corner by 0.072 ns on five endpoints of lanes 0 and 2, because repair had put release loads behind new buffers; the ECO stage's closing step moves them back, and eco-16's delivered views meet setup by +0.027 ns (release 1.0: +0.037 ns). Sign-off found eco-10's path met (so-13: +0.317 ns) on its own extraction with revision 0.1.3 of the cell views; corr-1 traced such a difference to those two settings on rt-10 and eco-7.
