@@ -461,6 +461,39 @@ def test_error_codes():
     assert model.decode(two_comp).error == model.SCAN
 
 
+def tall_stream(width, height, yuv420, scans):
+    frame = enc.Frame(width, height, yuv420)
+    q = {0: enc.quality_table(enc.LUMA_Q50, 75), 1: enc.quality_table(enc.CHROMA_Q50, 75)}
+    coefs = enc.image_coefs(frame, random_rgb(width, height, 6), [q[0], q[1], q[1]])
+
+    # one DC scan a component, then each component's AC split into equal bands
+    bands = (scans - 3) // 3
+    script = [enc.Scan((component,)) for component in range(3)]
+    for component in range(3):
+        edges = [1 + 63 * band // bands for band in range(bands)] + [64]
+        script += [enc.Scan((component,), low, high - 1) for low, high in zip(edges, edges[1:])]
+    assert len(script) == scans
+    return enc.encode(frame, coefs, q, script)
+
+
+def test_size_counts_tile_rows_against_checkpoint_slots():
+    # three or four passes leave 1 + 128 Y tile rows, and two passes cover the tallest frame
+    cases = [
+        (8, 1032, False, 9, 0),
+        (8, 1033, False, 9, model.SIZE),
+        (16, 1024, True, 9, 0),
+        (16, 1025, True, 9, model.SIZE),
+        (8, 1032, False, 15, 0),
+        (8, 1040, False, 15, model.SIZE),
+        (8, 2048, False, 6, 0),
+    ]
+    for width, height, yuv420, scans, code in cases:
+        result = model.decode(tall_stream(width, height, yuv420, scans))
+        assert result.error == code, (width, height, yuv420, scans, result.error, result.detail)
+        if code:
+            assert result.written == {}
+
+
 def test_commands():
     good = small_stream()
     session = model.Session()
