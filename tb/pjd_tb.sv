@@ -1781,7 +1781,8 @@ module pjd_tb;
       "geometry":   case_list = '{"narrow48", "odd_pad", "eobrun_rows", "last_beat1", "last_beat2", "last_beat3",
                                   "last_beat4", "cut_passes"};
       "wide":       case_list = '{"wide1024"};
-      "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far", "last_beat6", "cut_middle", "cut_last"};
+      "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far", "last_beat6", "cut_middle", "cut_last",
+                                  "cut_stuffed"};
       "corrupt":    case_list = '{"corrupt_noindex", "corrupt_soi", "corrupt_baseline", "corrupt_dri", "corrupt_scans",
                                   "corrupt_huff", "corrupt_trunc", "corrupt_window", "odd_pad"};
       "stalls":     test_stalls();

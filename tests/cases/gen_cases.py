@@ -555,6 +555,39 @@ def cut_case(name, width, height, script, index, command, second=None, note=""):
     return Case(name, data, command=command, second=second, note=note)
 
 
+def cut_after_stuffing(data, index):
+    # end a scan's data on the first stuffed 0xFF whose 0x00 closes a beat, so the marker opens the next beat
+    start, end = scan_spans(data)[index]
+    pos = start
+    while pos < end:
+        if data[pos] == 0xFF and (pos + 2) % 8 == 0:
+            return data[:pos + 2] + data[end:]
+        pos += 2 if data[pos] == 0xFF else 1
+    raise RuntimeError("no stuffed 0xFF whose 0x00 closes a beat")
+
+
+def case_cut_stuffed():
+    # the window opens on the first Y row past the cut, whose checkpoint names the 0x00 with skip_zero set
+    script = simple_script()
+    frame, coefs, qtables = own_image(64, 64, False, 85, seed=60)
+    zero_first_tables(frame, coefs, script)
+    data = cut_after_stuffing(enc.encode(frame, coefs, qtables, script), 1)
+    end = scan_spans(data)[1][1]
+    assert data[end - 2:end] == b"\xFF\x00" and end % 8 == 0
+
+    result = model.decode(data)
+    assert result.error == 0, result.detail
+    checkpoints = result.scans[1].checkpoints
+    past = [row for row in sorted(checkpoints) if checkpoints[row][:3] == (end - 1, 0, 1)]
+    first = past[0]
+    assert first < frame.mcu_rows - 1 and past == list(range(first, frame.mcu_rows))
+    plane = result.image.coefs[0]
+    assert not any(any(block[1:]) for row in plane[first:] for block in row)
+
+    return Case("cut_stuffed", data, command=model.INDEX, second=(model.DECODE, first, frame.mcu_rows - first),
+                note="Y AC scan cut right after a stuffed 0xFF, INDEX then DECODE from the first row past the cut")
+
+
 def cut_cases():
     S = enc.Scan
     six = simple_script()[:3] + [S((2,), 1, 20), S((2,), 21, 40), S((2,), 41, 63)]
@@ -565,6 +598,7 @@ def cut_cases():
                  note="last scan (Cr AC) cut to a third before EOI, INDEX then DECODE of the last MCU row"),
         cut_case("cut_passes", 32, 32, six, 5, model.INDEX | model.DECODE,
                  note="6 scans in two passes, the last (Cr 41 to 63) cut to a third before EOI"),
+        case_cut_stuffed(),
     ]
 
 
