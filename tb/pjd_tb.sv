@@ -1784,7 +1784,7 @@ module pjd_tb;
       "window":     case_list = '{"window", "stuffed_ckpt", "stuffed_far", "last_beat6", "cut_middle", "cut_last",
                                   "cut_stuffed"};
       "corrupt":    case_list = '{"corrupt_noindex", "corrupt_soi", "corrupt_baseline", "corrupt_dri", "corrupt_scans",
-                                  "corrupt_huff", "corrupt_trunc", "corrupt_window", "odd_pad"};
+                                  "corrupt_huff", "corrupt_trunc", "corrupt_window", "corrupt_size", "odd_pad"};
       "stalls":     test_stalls();
       "axi_errors": test_axi_errors();
       "registers":  test_registers();

@@ -616,6 +616,29 @@ def small_stream(seed=30, script=None, header=(), corrupt=None):
     return enc.encode(frame, coefs, qtables, script, header=header)
 
 
+def tall_stream(height):
+    # one DC scan a component, then two AC bands a component: nine scans in three passes
+    frame = enc.Frame(8, height, False)
+    rng = np.random.default_rng(32)
+    coefs = [np.zeros((frame.tile_rows[0], 1, 64), dtype=np.int64) for _ in range(3)]
+    for plane in coefs:
+        plane[..., 0] = rng.integers(-20, 21, plane.shape[:2])
+    S = enc.Scan
+    script = [S((c,)) for c in range(3)] + [S((c,), low, high) for c in range(3) for low, high in ((1, 31), (32, 63))]
+    return enc.encode(frame, coefs, {0: [4] * 64, 1: [4] * 64}, script)
+
+
+def case_corrupt_size():
+    # 130 Y tile rows against 1 + 128 at three passes, one line past the tallest accepted frame
+    data = tall_stream(1033)
+    result = model.decode(data, command=model.INDEX)
+    assert result.error == model.SIZE and result.geometry.tile_rows[0] == 130
+    assert -(-len(result.scans) // N_LANES) == 3
+    assert model.decode(tall_stream(1032), command=model.INDEX).error == 0
+    return Case("corrupt_size", data, command=model.INDEX, note="8x1033 4:4:4 in nine scans, 130 Y tile rows "
+                                                                  "at three passes")
+
+
 def corrupt_cases():
     index = model.INDEX
     clean = small_stream()
@@ -633,6 +656,7 @@ def corrupt_cases():
         Case("corrupt_scans", small_stream(script=seventeen), command=index, note="17 scans"),
         Case("corrupt_noindex", clean, command=model.DECODE, note="DECODE alone after reset"),
         Case("corrupt_window", clean, command=index, second=(model.DECODE, 1, 2), note="window past mcu_rows"),
+        case_corrupt_size(),
     ]
 
 
