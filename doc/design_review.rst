@@ -237,7 +237,7 @@ Findings of release 1.1's sign-off runs on the ECO stage itself, with the fix th
    * - G2
      - The ECO stage timed and repaired both corners on one nominal extraction, while sign-off and the delivered views time the slow corner at maximum RC and the fast one at minimum RC. Release 1.1 then missed setup at slow on its delivered SPEF by 0.172 ns (eco-7).
      - serious
-     - Each corner is timed and repaired on its own extraction, made as the hand-off makes it. The miss fell to 0.072 ns on five lane endpoints (eco-10), whose paths share a release gate that the ECO may not size; two closing trials on the routed database did not lower it (eco-14). Its cause was release loads that repair had put behind new buffers; the stage's closing step moves them back and sizes those buffers down, and the delivered views meet setup by +0.027 ns (eco-16). A clean make signoff of eco-16 has not run yet.
+     - Each corner is timed and repaired on its own extraction, made as the hand-off makes it. The miss fell to 0.072 ns on five lane endpoints (eco-10), whose paths share a release gate that the ECO may not size; two closing trials on the routed database did not lower it (eco-14). Its cause was release loads that repair had put behind new buffers; the stage's closing step moves them back and sizes those buffers down, and the delivered views meet setup by +0.027 ns (eco-16). The clean make signoff of so-21 rebuilt eco-16 byte for byte.
      - ECO runs eco-7c to eco-16, hand-off timing checks of eco-10 and eco-16, the latter also on release run so-21's database
    * - G3
      - The ECO stage gives its repair cells a prefix so that the frozen check can tell them from the release's, and gave it to lane 0's new decoder register ``extra_q[0]`` as well. The second step of the ECO's equivalence proof, which pairs registers by name, then found that register without a partner and gave no answer (so-13), and sign-off's equiv listed it as only in the synthesized netlist.
