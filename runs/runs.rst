@@ -269,7 +269,7 @@ One row a run of the flow at full size. WNS and TNS are setup at the slow corner
      - release_1_2.rst, signoff_runs.rst
    * - rt-14
      - a2b2b97
-     - release 1.2: antenna margin kept in the last round; DEF 3b952ad7..., rebuilt by so-24 (SIGNOFF PASS) and by CI; hand-off views
+     - release 1.2: antenna margin kept in the last round; DEF 3b952ad7..., rebuilt by so-24 (SIGNOFF PASS), by so-25 (SIGNOFF PASS at the release bars) and by CI; hand-off views
      - +0.32 (flow), +0.101 (delivered views), +0.430 (sign-off)
      - 0
      - +0.07 (flow), +0.092 (sign-off)
